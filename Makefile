@@ -25,7 +25,7 @@ floorplan_inputs = $(BUILD)/$(1)/synth.hash flow/scripts/macro_place_$(2).tcl fl
 place_inputs = $(BUILD)/$(1)/floorplan.hash flow/scripts/scan_stitch.tcl flow/scripts/pins_common.tcl flow/scripts/pins_$(2).tcl \
   flow/scripts/port_registers.tcl flow/scripts/port_registers_release.tcl flow/scripts/pre_global_place.tcl \
   flow/scripts/post_detail_place.tcl
-cts_inputs = $(BUILD)/$(1)/place.hash flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl
+cts_inputs = $(BUILD)/$(1)/place.hash flow/scripts/cts_prepare.tcl flow/scripts/post_cts.tcl flow/scripts/scan_restitch.tcl
 route_inputs = $(BUILD)/$(1)/cts.hash flow/scripts/pre_global_route.tcl
 final_inputs = $(BUILD)/$(1)/route.hash
 

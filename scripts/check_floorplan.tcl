@@ -29,15 +29,15 @@ proc expect {item condition detail} {
 # floorplan targets
 # Outline, utilization and the pin fields follow the plan's floorplan. The outlines were sized at
 # the specified utilizations from the first clock trees (the scheduler came out more than twice its
-# planned size), and the bank's memory field starts east of the middle channel, short of the plan's
-# 130 um.
+# planned size). The bank's memory field starts east of the middle channel, short of the plan's
+# 130 um, and neither data field reaches under an outer data SRAM.
 set targets {
   msc_bank {
     width 199.8 height 95.0 utilization 54.0
     macros {fakeram_256x128 {MY R0 MY R0} fakeram7_64x28 {R0 R0 R0 R0}}
     full_height fakeram_256x128
     sides {{req_* rsp_*} BOTTOM {mreq_* fill_*} BOTTOM {clk rst_n scan_* test_mode cfg_* evt_* ready} BOTTOM}
-    fields {{req_* rsp_*} 0 85 {mreq_* fill_*} 118 200 {clk rst_n scan_* test_mode cfg_* evt_* ready} 98 116}
+    fields {{req_* rsp_*} 17.8 85 {mreq_* fill_*} 118 182 {clk rst_n scan_* test_mode cfg_* evt_* ready} 98 116}
   }
   msc_sched {
     width 230.0 height 81.5 utilization 52.0

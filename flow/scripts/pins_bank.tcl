@@ -2,14 +2,15 @@
 
 source [file join [file dirname [info script]] pins_common.tcl]
 
-# Every port lies on the south edge. The data SRAMs stand above a band of free rows, so each field also runs under
-# SRAMs. The link field ends short of the west inner SRAM and the memory field starts 6 um into the east inner one,
-# so that the top's monitor keep-out (25 um) fits between the two fields with the control pins.
+# Every port lies on the south edge, between the outer data SRAMs. A pin under an outer SRAM can rise only on M5
+# between the grid's straps, and the first route stalled there with over 2,000 markers. The link field ends short of
+# the west inner SRAM and the memory field starts 6 um into the east inner one, so that the top's monitor keep-out
+# (25 um) fits between the two fields with the control pins.
 lassign [macro_boxes fakeram_256x128] west_outer west_inner east_inner east_outer
-set link_start [expr {[lindex $west_outer 0] + 1.0}]
+set link_start [expr {[lindex $west_outer 2] + 0.5}]
 set link_end [expr {[lindex $west_inner 0] - 2.0}]
 set memory_start [expr {[lindex $east_inner 0] + 6.0}]
-set memory_end [expr {[lindex $east_outer 2] - 1.0}]
+set memory_end [expr {[lindex $east_outer 0] - 0.5}]
 set control_field [format "%.2f-%.2f" [expr {[lindex $west_inner 2] + 0.5}] [expr {[lindex $east_inner 0] - 0.5}]]
 
 # The data buses run west to east in bit order, as the data SRAMs hold them, with the two directions interleaved.

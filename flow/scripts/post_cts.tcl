@@ -75,6 +75,9 @@ foreach entry $::sram_clock_pins {
 # balance the clock gates' branches against the free-running registers
 source [file join [file dirname [info script]] clock_gate_balance.tcl]
 
+# order each scan chain by clock leaf
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
