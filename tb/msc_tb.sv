@@ -545,9 +545,10 @@ module msc_tb;
              model.illegal, controller.reads, controller.writes);
   endtask
 
-  // first memory read and first demand read of each line, in core cycles
+  // first memory read and first demand read of each line, in core cycles, and the id of that memory read
   longint memory_read_cycle[line_t];
   longint demand_read_cycle[line_t];
+  logic [5:0] memory_read_id[line_t];
 
   // cycles in which the link offered a request that was not taken
   longint held_off = 0;
@@ -558,6 +559,7 @@ module msc_tb;
     end
     if (mc_req_valid && !mc_req_write && !memory_read_cycle.exists(mc_req_addr)) begin
       memory_read_cycle[mc_req_addr] = cycle;
+      memory_read_id[mc_req_addr] = mc_req_id;
     end
     if (lk_req_valid && lk_req_ready && lk_req_opcode == LK_OP_READ && !demand_read_cycle.exists(lk_req_addr[35:6])) begin
       demand_read_cycle[lk_req_addr[35:6]] = cycle;
@@ -599,6 +601,8 @@ module msc_tb;
     real gbps;
     real start_ns;
     real end_ns;
+
+    merge_each_entry();
 
     // Confirm a stream on the last two lines of a DRAM row, so that nothing can be prefetched yet.
     reg_expect(REG_CTRL, CTRL_RESET);
@@ -719,6 +723,62 @@ module msc_tb;
     drain("prefetch replaced stream", 2000);
     settle(50);
     expect_memory_reads(stream_start(0) + 2, 8, 0, "replaced stream line");
+  endtask
+
+  // Hold k demand misses in bank 2 behind a slow controller, so that the prefetch of a confirmed stream takes miss
+  // entry k there, and merge a demand read onto it. Entries 6 and 7 never hold a prefetch, because a prefetch needs
+  // three free entries. The stream is confirmed by two read hits, because the controller's six credits must cover
+  // the five held misses and the prefetch.
+  task automatic merge_each_entry();
+    line_t base;
+    line_t target;
+    bit found;
+
+    $display("prefetch: demand merge onto a prefetch in miss entries 0 to 5 of bank 2");
+    reg_write(REG_CTRL, CTRL_RESET);
+    controller.latency_min = 400;
+    controller.latency_max = 400;
+    for (int k = 0; k < 6; k++) begin
+      base = make_dram_line(900 + k, 10 + k, 0);
+      target = base + 2;
+      write_line(base, ST_MISS);
+      write_line(base + 1, ST_MISS);
+      drain("prefetch merge set-up", 2000);
+      for (int i = 0; i < k; i++) begin
+        read_line(make_line(22'h7000 + 8 * k + i, 40 + i, 2), ST_MISS);
+      end
+      for (int i = 0; i < 300 && controller.outstanding_reads < k; i++) begin
+        @(posedge clk);
+      end
+      read_line(base, ST_HIT);
+      read_line(base + 1, ST_HIT);
+      found = 1'b0;
+      for (int i = 0; i < 300 && !found; i++) begin
+        @(posedge clk);
+        found = memory_read_id.exists(target);
+      end
+      if (!found) begin
+        int later;
+        later = 0;
+        for (int j = 3; j < 10; j++) begin
+          later += memory_read_id.exists(base + line_t'(j)) ? 1 : 0;
+        end
+        bench_error($sformatf("merge entry %0d", k),
+                    $sformatf("merge on entry %0d: line %08h was not prefetched (%0d of the next 7 were, %0d reads at the controller)",
+                              k, target, later, controller.outstanding_reads));
+      end else if (memory_read_id[target] != {1'b0, 2'd2, 3'(k)}) begin
+        bench_error($sformatf("merge entry %0d", k),
+                    $sformatf("merge on entry %0d: the prefetch of line %08h went out with id %0d, expected bank 2 entry %0d",
+                              k, target, memory_read_id[target], k));
+      end
+
+      // the fill is still 400 cycles away, so the read must merge and answer with status 1
+      read_line(target, ST_MISS);
+      drain($sformatf("prefetch merge on entry %0d", k), 3000);
+      settle(20);
+    end
+    controller.latency_min = 10;
+    controller.latency_max = 40;
   endtask
 
   function automatic line_t stream_start(int index);
@@ -1267,6 +1327,7 @@ module msc_tb;
     $display("registers: DRAM spacing after writes with other timings");
     dram_timing_pass(20, 3, 16, 20'h00100);
     dram_timing_pass(20, 3, 40, 20'h00200);
+    write_recovery_pass(20'h00300);
     reg_write(REG_DRAM_TIMING, DRAM_TIMING_RESET);
     controller.t_row_miss = 28;
     controller.t_row_hit = 5;
@@ -1285,6 +1346,30 @@ module msc_tb;
       link(LK_OP_READ, {row + 20'd1, 5'(dram_bank), 5'd6}, '0, ST_MISS, int'(random_below(8)));
     end
     drain("DRAM timing pass", 8000);
+    settle(60);
+  endtask
+
+  // In every DRAM bank, a writeback and then a row-miss read that reaches the queue 8 to 39 cycles behind it, with a
+  // read of another DRAM bank in between. The read mostly arrives after the write has left for the controller, and
+  // must still wait out write recovery (above t_row_miss here).
+  task automatic write_recovery_pass(logic [19:0] row);
+    $display("registers: row misses right behind writebacks in every DRAM bank");
+    reg_write(REG_DRAM_TIMING, {10'd0, 6'd40, 4'd0, 4'd3, 2'd0, 6'd20});
+    controller.t_row_miss = 20;
+    controller.t_row_hit = 3;
+    controller.t_write_recovery = 40;
+    for (int round = 0; round < 3; round++) begin
+      for (int dram_bank = 0; dram_bank < 32; dram_bank++) begin
+        line_t written;
+        written = {row + 20'(2 * round), 5'(dram_bank), 5'd5};
+        write_line(written, ST_MISS);
+        flush_line(written, ST_HIT);
+        link(LK_OP_READ, {row + 20'(100 + round), 5'((dram_bank + 7) % 32), 5'd9}, '0, ST_MISS, 0);
+        link(LK_OP_READ, {row + 20'(2 * round + 1), 5'(dram_bank), 5'd6}, '0, ST_MISS,
+             8 + (5 * dram_bank + 11 * round) % 32);
+      end
+    end
+    drain("write recovery pass", 8000);
     settle(60);
   endtask
 
@@ -1430,11 +1515,97 @@ module msc_tb;
     reg_write(REG_CTRL, CTRL_RESET);
   endtask
 
+  // Fill the write buffer with 64 flushed lines while the controller holds its credits, then read every one back,
+  // which only a forward from the write buffer can answer. The second pass inverts every address bit of the first,
+  // and both fill the slots in the same order, so that each slot holds a 0 and a 1 in every address bit. Once the
+  // credits return, memory must hold each line's written data.
+  task automatic wbuf_every_slot(bit invert);
+    line_t lines[64];
+    logic [31:0] forwards_before;
+    logic [31:0] value;
+    int unanswered;
+
+    $display("ordering: write buffer full of distinct lines read back while waiting (%s addresses)",
+             invert ? "inverted" : "plain");
+    for (int i = 0; i < 64; i++) begin
+      lines[i] = make_line(int'(next_random() % (1 << 22)), i / 4, i % 4);
+      if (invert) begin
+        lines[i] = ~lines[i];
+      end
+      write_line(lines[i], ST_MISS);
+    end
+    drain("write buffer slot set-up", 5000);
+    settle(100);
+    reg_expect(REG_WBUF_WAITING, 32'h0);
+    reg_read(REG_WBUF_FORWARDS, forwards_before);
+
+    controller.hold_credits = 1'b1;
+    while (controller.slice_credits > 0) begin
+      int credits_before;
+      credits_before = controller.slice_credits;
+      read_line(make_line(22'h5800 + int'(controller.reads), 24 + int'(controller.reads % 6), 3), ST_MISS);
+      for (int i = 0; i < 500 && controller.slice_credits >= credits_before; i++) begin
+        @(posedge clk);
+      end
+    end
+    drain("write buffer slot credits", 5000);
+    for (int i = 0; i < 64; i++) begin
+      link(LK_OP_FLUSH, lines[i], '0, ST_HIT, 2);
+    end
+    drain("write buffer slot flushes", 5000);
+    reg_expect(REG_WBUF_WAITING, 32'(WBUF_LINES));
+
+    for (int i = 0; i < 64; i++) begin
+      model.read_latency.delete(lines[i]);
+      read_line(lines[i], ST_MISS);
+    end
+    cycles(1500);
+    unanswered = 0;
+    for (int i = 0; i < 64; i++) begin
+      if (!model.read_latency.exists(lines[i])) begin
+        unanswered++;
+        $display("  line %08h (flushed %0d of 64) not answered", lines[i], i + 1);
+      end
+    end
+    if (unanswered > 0) begin
+      bench_error($sformatf("write buffer slots %0d", invert),
+                  $sformatf("%0d of 64 lines waiting in the write buffer were not read from it with credits held",
+                            unanswered));
+    end
+    reg_read(REG_WBUF_FORWARDS, value);
+    if (value - forwards_before != 32'd64) begin
+      bench_error($sformatf("write buffer forwards %0d", invert),
+                  $sformatf("WBUF_FORWARDS rose by %0d over 64 reads of waiting lines", value - forwards_before));
+    end
+
+    controller.hold_credits = 1'b0;
+    drain("write buffer slot read-back", 5000);
+    settle(200);
+    reg_expect(REG_WBUF_WAITING, 32'h0);
+    for (int i = 0; i < 64; i++) begin
+      if (controller.peek(lines[i]) !== model.current(lines[i])) begin
+        bench_error($sformatf("write buffer memory %0d", invert),
+                    $sformatf("memory holds %s for line %08h after its writeback, expected %s",
+                              short_data(controller.peek(lines[i])), lines[i], short_data(model.current(lines[i]))));
+      end
+    end
+
+    // leave the sets empty for the victim cases
+    for (int i = 0; i < 64; i++) begin
+      flush_line(lines[i], ST_HIT);
+    end
+    drain("write buffer slot clean-up", 5000);
+  endtask
+
   task automatic test_ordering();
     logic [31:0] value;
     logic [31:0] forwards_before;
     int stalled;
     longint last_accepted;
+
+    reg_write(REG_CTRL, 32'h0);
+    wbuf_every_slot(1'b0);
+    wbuf_every_slot(1'b1);
 
     // victim choice in every bank, prefetcher off so that only the listed requests touch the sets
     $display("ordering: victim choice after known uses");
@@ -1659,12 +1830,110 @@ module msc_tb;
     reg_write(REG_CTRL, CTRL_RESET);
   endtask
 
+  // reads that take the controller credits before a queue is built
+  int deep_fillers = 0;
+
+  function automatic string issued_lines(int first, int count);
+    string text;
+    text = "";
+    for (int k = first; k < first + count && k < controller.issued.size(); k++) begin
+      text = {text, $sformatf(" %08h", controller.issued[k])};
+    end
+    return text;
+  endfunction
+
+  // take every controller credit from the slice with reads that leave at once
+  task automatic hold_all_credits();
+    controller.hold_credits = 1'b1;
+    for (int count = 0; controller.slice_credits > 0; count++) begin
+      int credits_before;
+      if (count == 12) begin
+        bench_fail($sformatf("queue set-up: the slice still holds %0d controller credits", controller.slice_credits));
+      end
+      credits_before = controller.slice_credits;
+      read_line(make_dram_line(540 + deep_fillers, 31, deep_fillers % 32), ST_MISS);
+      deep_fillers++;
+      for (int i = 0; i < 500 && controller.slice_credits >= credits_before; i++) begin
+        @(posedge clk);
+      end
+    end
+  endtask
+
+  // Behind held controller credits, queue row misses to DRAM bank 13 and then a tail of reads to other DRAM banks.
+  // The first row miss is selected as it arrives and leaves on the first released credit. Its DRAM bank then waits
+  // t_row_miss, while every tail read is eligible at once, so the tail must leave in pick order before the second
+  // row miss, and the remaining row misses follow by age.
+  task automatic deep_queue(int misses, int first_row, line_t tail[$], line_t expected[$]);
+    line_t queued[$];
+    line_t order[$];
+    int first;
+    int total;
+
+    $display("starvation: %0d row misses to one DRAM bank ahead of %0d other reads", misses, tail.size());
+    hold_all_credits();
+    for (int j = 0; j < misses; j++) begin
+      queued.push_back(make_dram_line(first_row + j, 13, j));
+    end
+    foreach (tail[k]) begin
+      queued.push_back(tail[k]);
+    end
+    foreach (queued[k]) begin
+      link(LK_OP_READ, queued[k], '0, ST_MISS, 6);
+    end
+    cycles(300);
+
+    first = controller.issued.size();
+    total = queued.size();
+    controller.hold_credits = 1'b0;
+    for (int i = 0; i < 3000 && controller.issued.size() < first + total; i++) begin
+      @(posedge clk);
+    end
+    $display("starvation: requests 2 to %0d at the controller: %s", expected.size() + 2,
+             issued_lines(first + 1, expected.size() + 1));
+    order.push_back(queued[0]);
+    foreach (expected[k]) begin
+      order.push_back(expected[k]);
+    end
+    for (int j = 1; j < misses; j++) begin
+      order.push_back(queued[j]);
+    end
+    for (int k = 0; k < total; k++) begin
+      if (first + k >= controller.issued.size() || controller.issued[first + k] != order[k]) begin
+        bench_error($sformatf("deep queue %0d", misses),
+                    $sformatf("deep queue of %0d: controller request %0d is line %08h, expected %08h", misses, k + 1,
+                              first + k < controller.issued.size() ? controller.issued[first + k] : '0, order[k]));
+        break;
+      end
+    end
+    drain("deep queue", 5000);
+    settle(50);
+  endtask
+
+  // Put the first tail read at queue positions 8, 13 and 14 in turn, in an open row at position 8.
+  task automatic deep_queues();
+    reg_write(REG_CTRL, 32'h0);
+    read_line(make_dram_line(420, 22, 0), ST_MISS);
+    drain("deep queue open row", 2000);
+    settle(50);
+    deep_queue(8, 600, '{make_dram_line(420, 22, 5), make_dram_line(430, 23, 1)},
+               '{make_dram_line(420, 22, 5), make_dram_line(430, 23, 1)});
+    deep_queue(13, 620, '{make_dram_line(440, 24, 2), make_dram_line(450, 25, 3)},
+               '{make_dram_line(440, 24, 2), make_dram_line(450, 25, 3)});
+    deep_queue(14, 640, '{make_dram_line(460, 26, 2), make_dram_line(470, 27, 3)},
+               '{make_dram_line(460, 26, 2), make_dram_line(470, 27, 3)});
+
+    // The last read is in the row of the first row miss, so it becomes a row hit when that one leaves.
+    deep_queue(14, 680, '{make_dram_line(480, 28, 2), make_dram_line(680, 13, 20)},
+               '{make_dram_line(480, 28, 2), make_dram_line(680, 13, 20)});
+  endtask
+
   task automatic test_starvation();
     line_t row_b;
     int row_a_key;
     longint writes_at_answer;
     int latency;
 
+    deep_queues();
     pick_order();
 
     // Row A writebacks keep DRAM bank 3 busy, and a read to row B of the same bank must still finish.
