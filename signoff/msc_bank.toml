@@ -55,3 +55,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces plain flops by scan flops after the floorplan and stitches four chains after global placement"
+
+# port that the partition keeps for the top's test mode
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the bank has no reset bypass of its own, since the top bypasses the reset synchronizer in test mode; the port is kept so that every partition has the same test ports"
