@@ -84,11 +84,12 @@ export HOLD_SLACK_MARGIN = 20
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# Global routing of the top overflows in the spine and over the partitions, so it keeps the overflow after three
-# rounds, skips the repair after it (whose incremental reroute ran over 20 minutes on the bank, at a twentieth of this
-# overflow) and leaves the rest to a bounded detailed route.
-export PRE_GLOBAL_ROUTE_TCL = $(SLICE_ROOT)/flow/scripts/pre_global_route.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 3 -allow_congestion -verbose
+# The global router closes M7 over every partition unless the partitions are typed as core cells for the route
+# (global_route.tcl). A route that still overflows keeps its overflow, skips the repair after it (whose incremental
+# reroute ran over 20 minutes on the bank) and leaves the rest to a bounded detailed route.
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_SCRIPTS)/global_route.tcl
+# A third rip-up round stopped the router with an edge usage of 65,535 near the lower banks' pin edge (GRT-0229).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 2 -congestion_report_iter_step 2 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 # The kit has no antenna rules, and on a route with overflow the antenna repair drops the routes (EST-0005 after it).
 export SKIP_ANTENNA_REPAIR = 1

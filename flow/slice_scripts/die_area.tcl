@@ -19,12 +19,13 @@ lassign [outline $bank_lef] bank_width bank_height
 lassign [outline $sched_lef] sched_width sched_height
 
 # Stack the rows
-# The scheduler's band leaves 3.6 um between it and the lower bank row. The spine is 68 um tall, 8 um more than
-# planned, since a 60 um spine overflowed in global routing and the die must also grow to fit the wider banks.
+# The scheduler's band leaves 3.6 um between it and the lower bank row. The spine is 88 um tall. At 68 um the hub's
+# columns needed 102 to 114% of the spine's horizontal tracks in global routing, since only M2, M4 and M6 run east to
+# west and the partitions block them.
 set row_height 0.27
 set site_width 0.054
 set band_gap 3.6
-set spine_height 68.0
+set spine_height 88.0
 set stack [expr {$sched_height + $band_gap + 2 * $bank_height + $spine_height}]
 set rows [expr {int(ceil($stack / $row_height - 1e-6))}]
 

@@ -6,11 +6,23 @@
 # its edge first: the legalizer cannot place a group's cell that starts outside its fence (DPL-0017).
 set block [ord::get_db_block]
 set margin [ord::microns_to_dbu 10.0]
+
+# Port buffers stay beside their pins, between the die's edge and the link hub's fence. Pulled into the fence at its
+# corner, an output buffer of the link port could not be legalized (DPL-0017).
+proc touches_port {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach region [$block getRegions] {
   set group [lindex [$region getGroups] 0]
   set added 0
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || [touches_port $inst]} continue
     lassign [$inst getLocation] x y
     foreach box [$region getBoundaries] {
       if {$x >= [$box xMin] - $margin && $x < [$box xMax] + $margin && \

@@ -1,0 +1,32 @@
+# Slice global routing preparation
+
+# Take the partition rules first
+source [file join [file dirname [file normalize [info script]]] .. scripts pre_global_route.tcl]
+
+# Find the partitions
+# The flow sources this file inside a procedure, so the list is kept in the global namespace for the wrapper below.
+set ::slice_partition_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK" && [lsearch -exact $::slice_partition_masters $master] < 0} {
+    lappend ::slice_partition_masters $master
+  }
+}
+puts "global route: partitions [lmap master $::slice_partition_masters {$master getName}]"
+
+# Route with the partitions typed as core cells
+# For a BLOCK master with obstructions on the layer below the top routing layer, the global router blocks the top
+# layer over them too. The partition views block M2 to M6, so M7, the only layer on which the top may cross a
+# partition, was closed over all five of them. Typed CORE, their obstructions block M2 to M6 exactly as drawn and M7
+# keeps its tracks between the power straps. The type is set back before anything else runs.
+rename global_route slice_global_route
+proc global_route {args} {
+  foreach master $::slice_partition_masters {
+    $master setType CORE
+  }
+  catch {slice_global_route {*}$args} result options
+  foreach master $::slice_partition_masters {
+    $master setType BLOCK
+  }
+  return -options $options $result
+}
