@@ -72,11 +72,11 @@ export ENABLE_DPO = 0
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 
 # Clock tree
-# Keep tree and delay buffers off the partitions, where no row can take them. The tree builder's dummy loads
-# (337 of 558 clkload cells, in the channels and along the partitions' edges) could not be legalized (DPL-0036), so
-# none are used.
+# pre_cts.tcl builds the core clock trunk along the spine and adds its tap nets to CTS_ARGS (-clk_nets), so the tree
+# builder makes only the leaf levels. The tree builder's dummy loads (337 of 558 clkload cells, in the channels and
+# along the partitions' edges) could not be legalized (DPL-0036), so none are used.
 export PRE_CTS_TCL = $(SLICE_SCRIPTS)/pre_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -obstruction_aware -dont_use_dummy_load
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 20

@@ -28,6 +28,10 @@ puts "Slice pins: controller port on the east edge, y 0 to $controller_top um"
 
 # AHB-Lite, clocks, resets and scan on the south edge, west of the scheduler
 set south_end [expr {[edge_of u_sched xMin] - 2.0}]
-set_io_pin_constraint -pin_names [port_names {ahb_* clk rst_n hclk hresetn scan_en test_mode scan_in* scan_out*}] \
-  -region bottom:2-$south_end
+set_io_pin_constraint -pin_names [port_names {ahb_* rst_n hclk hresetn scan_en test_mode scan_in* scan_out*}] \
+  -region bottom:2-[expr {$south_end - 12.0}]
 puts "Slice pins: AHB-Lite, clocks, resets and scan on the south edge, x 2 to $south_end um"
+
+# Put the core clock at the east end of that field, nearest the trunk's rise and the scheduler. From the west
+# corner the trunk reached the banks' clock pins 55 ps later.
+set_io_pin_constraint -pin_names clk -region bottom:[expr {$south_end - 10.0}]-$south_end

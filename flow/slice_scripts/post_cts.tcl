@@ -1,5 +1,8 @@
 # Slice top after the clock tree
 
+# pad the early taps to their budgets
+source [file join [file dirname [info script]] clock_trunk_post.tcl]
+
 # Read the constraints again with the tree built, so that port budgets count from the mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)

@@ -15,3 +15,6 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 puts "Slice clock tree: fences released, $released cells out of their groups"
+
+# build the core clock trunk and hand its tap nets to the tree builder
+source [file join [file dirname [info script]] clock_trunk.tcl]
