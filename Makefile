@@ -12,7 +12,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory NUM_CORES=$(NUM_CORES) DONT_
 
 .PHONY: all bank sched model sim signoff check clean ci
 .PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-views bank-image bank-check bank-early
-.PHONY: sched-synth sched-floorplan sched-place sched-cts sched-route sched-final sched-views sched-check sched-early
+.PHONY: sched-synth sched-floorplan sched-place sched-cts sched-route sched-final sched-eco sched-views sched-check sched-early
 
 all: bank sched
 
@@ -49,7 +49,7 @@ endef
 # GDS, netlist, SPEF and constraints.
 # $(1) design, $(2) SRAM Liberty names
 define write_views
-	@hash=$$( cat $(BUILD)/$(1)/final.hash flow/scripts/views.tcl flow/scripts/abstract_lef.tcl sdc/$(1)_func.sdc sdc/$(1)_shift.sdc \
+	@hash=$$( cat $(BUILD)/$(1)/$(STAGE).hash flow/scripts/views.tcl flow/scripts/abstract_lef.tcl sdc/$(1)_func.sdc sdc/$(1)_shift.sdc \
 	  | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$hash" = "$$(cat $(VIEWS)/$(1)/views.hash 2>/dev/null)" ]; then \
 	  echo "$(1) views: inputs unchanged"; \
@@ -68,6 +68,7 @@ define write_views
 endef
 
 VIEWS ?= $(BUILD)/views
+STAGE ?= final
 
 # bank partition
 bank: bank-views
@@ -126,8 +127,31 @@ sched-route: sched-cts
 sched-final: sched-route
 	$(call run_stage,msc_sched,final,$(call final_inputs,msc_sched),do-finish do-gds)
 
-sched-views: RESULTS = $(BUILD)/msc_sched/results/asap7/msc_sched/base
-sched-views: sched-final
+# Repair the routed scheduler's last setup, hold, slew and clock-slew misses on sign-off's own parasitics.
+SCHED_BASE = $(BUILD)/msc_sched/results/asap7/msc_sched/base
+SCHED_ECO = $(BUILD)/sched_eco
+sched-eco: sched-final
+	@hash=$$( cat $(BUILD)/msc_sched/final.hash flow/scripts/eco.tcl sdc/msc_sched_func.sdc | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$hash" = "$$(cat $(BUILD)/msc_sched/eco.hash 2>/dev/null)" ]; then \
+	  echo "msc_sched eco: inputs unchanged"; \
+	else \
+	  echo "msc_sched eco: running"; \
+	  rm -f $(BUILD)/msc_sched/eco.hash; \
+	  mkdir -p $(SCHED_ECO) && \
+	  signoff run signoff/msc_sched.toml -D results=$(SCHED_BASE) --only parasitics --out $(SCHED_ECO)/base_signoff \
+	    -j $(NUM_CORES) && \
+	  ECO_ODB=$(SCHED_BASE)/6_final.odb ECO_SDC=sdc/msc_sched_func.sdc ECO_RESULTS=$(SCHED_ECO) \
+	  ECO_SPEF_SLOW=$(SCHED_ECO)/base_signoff/parasitics/SS.spef ECO_SPEF_FAST=$(SCHED_ECO)/base_signoff/parasitics/FF.spef \
+	  ECO_PLATFORM=$(FLOW_HOME)/platforms/asap7 ECO_FLOW_HOME=$(FLOW_HOME) ECO_MACROS=fakeregfile_64x64 \
+	  ECO_DONT_USE="$(DONT_USE)" openroad -exit -no_splash -threads $(NUM_CORES) -log $(SCHED_ECO)/eco.log \
+	    flow/scripts/eco.tcl && \
+	  echo $$hash > $(BUILD)/msc_sched/eco.hash; \
+	fi
+	@test -f $(BUILD)/msc_sched/eco.hash
+
+sched-views: RESULTS = $(SCHED_ECO)
+sched-views: STAGE = eco
+sched-views: sched-eco
 	$(call write_views,msc_sched,fakeregfile_64x64)
 
 sched-check: sched-place

@@ -5,10 +5,15 @@ design = "designs/msc_sched.json"
 # tool time-outs at this size
 patience = 3
 
+# The routed scheduler goes through an ECO stage (make sched-eco). Its input is judged with
+# -D results=build/msc_sched/results/asap7/msc_sched/base.
+[vars]
+results = "build/sched_eco"
+
 [files]
 synth = "build/msc_sched/results/asap7/msc_sched/base/1_2_yosys.v"
-odb = "build/msc_sched/results/asap7/msc_sched/base/6_final.odb"
-gds = "build/msc_sched/results/asap7/msc_sched/base/6_final.gds"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
