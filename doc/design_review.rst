@@ -25,9 +25,10 @@ named by its plusargs, as listed in the bench entry of ``designs/msc_slice.json`
      - serious
      - East banks mirrored (MY, R180) so that all memory fields meet at the centre. Memory hub in the spine
        centre, scheduler at the centre of the south band, reached on M7.
-     - top global route on the first full pass's outlines (``runs/msc_first_pass.rst``): the channel cut
-       carries 2,970 nets at 70% of its tracks, but the route overflows (221,039) over the partitions and
-       in the memory hub's part of the spine, so the fix is not yet shown. The routed top is still planned
+     - top global route, second pass, run D (``runs/msc_second_pass.rst``): with M7 open over the partitions
+       and an 88 um spine the channel cut carries 3,356 nets at 61% of its tracks and 646 of the 812 nets that
+       descend to the scheduler run on M7, but the route still overflows 17,476 in the spine's horizontal
+       layers next to the memory hub, so the fix is not yet shown. The routed top is still planned
    * - R2
      - With registered valid and ready, ready arrived two edges late. A bank sent a response that the top
        could not hold when ``lk_rsp_ready`` fell, so it was lost or sent twice.
@@ -110,9 +111,10 @@ named by its plusargs, as listed in the bench entry of ``designs/msc_slice.json`
      - minor
      - Memory field from bank x 130 on M3 and M5. Top edge pins at one-track spacing on M4 and M6, placed by
        script.
-     - floorplan check (passes on the placed bank). Top global route on the first full pass's outlines
-       (``runs/msc_first_pass.rst``): the keep-out bands carry 1,135 and 566 nets at 62% and 68% of their
-       tracks, and every partition copy is on track, but the route overflows, so not yet shown
+     - floorplan check (passes on the placed bank of the second pass, with the fields now clear of the outer
+       data SRAMs). Top global route, second pass, run D (``runs/msc_second_pass.rst``): the keep-out bands
+       carry 1,083 and 941 nets at 46% and 59% of their tracks, and every partition copy is on track, but the
+       route overflows 17,476, so not yet shown
    * - R13
      - A bank built once and placed four times could not produce address bits 1:0 of a writeback.
      - minor

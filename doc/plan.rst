@@ -364,12 +364,12 @@ Die and regions
 ---------------
 
 The die is derived from the partitions' outlines, stacked from the south: the scheduler, a 3.6 um gap, the
-lower bank row, a 68 um spine and the upper bank row. With the outlines below (scheduler 230.04 x 81.54 um,
-bank 199.8 x 95.04 um) that gives 343.22 um of rows, and one free row at the north and south edges makes a
-die 1,274 rows tall (343.98 um). A die of *n* rows of 0.27 um is 1.4 x *n* x 0.27 um wide, so the 1.4 ratio
-is exact on the site grid: 481.572 x 343.98 um. The monitor keep-out (25 x 25 um, no cells and no routing
+lower bank row, an 88 um spine and the upper bank row. With the outlines below (scheduler 230.04 x 81.54 um,
+bank 199.8 x 95.04 um) that gives 363.22 um of rows, and one free row at the north and south edges makes a
+die 1,348 rows tall (363.96 um). A die of *n* rows of 0.27 um is 1.4 x *n* x 0.27 um wide, so the 1.4 ratio
+is exact on the site grid: 509.544 x 363.96 um. The monitor keep-out (25 x 25 um, no cells and no routing
 below M7) is centred 35% of the width from the west and 60% of the height from the south, so it covers
-x 156.05 to 181.05 and y 193.89 to 218.89 in the spine.
+x 165.84 to 190.84 and y 205.876 to 230.876 in the spine.
 
 .. list-table::
    :header-rows: 1
@@ -379,27 +379,29 @@ x 156.05 to 181.05 and y 193.89 to 218.89 in the spine.
      - Place (um)
      - Content
    * - upper bank row
-     - y 248.45 to 343.49
-     - ``u_bank0`` at x 63.65 (R0), ``u_bank1`` at x 275.56 (MY), ports on their south edges
+     - y 268.45 to 363.49
+     - ``u_bank0`` at x 73.584 (R0), ``u_bank1`` at x 285.21 (MY), ports on their south edges
    * - spine
-     - y 180.45 to 248.45
+     - y 180.45 to 268.45
      - link hub fence at the west end (intake, return network, prefetcher), the keep-out, the memory hub
        fence from 4 um east of the keep-out across the memory fields, and the core clock trunk
    * - lower bank row
      - y 85.41 to 180.45
-     - ``u_bank2`` at x 63.65 (MX), ``u_bank3`` at x 275.56 (R180), ports on their north edges
+     - ``u_bank2`` at x 73.584 (MX), ``u_bank3`` at x 285.21 (R180), ports on their north edges
    * - south band
      - y 0.38 to 81.92
-     - ``u_sched`` at x 154.51 to 384.55, under the channel between the bank columns. AHB-Lite slave,
+     - ``u_sched`` at x 164.304 to 394.344, under the channel between the bank columns. AHB-Lite slave,
        registers, reset synchronizer and clock entry to its west. Controller-port pins, buffers and
        registers to its east.
 
 The west bank column is placed so that the keep-out lies between the banks' link and memory pin fields. The
-channel between the bank columns (x 263.45 to 275.56) is 12.1 um, and the gap between the lower bank row and
-``u_sched`` is 3.5 um. The strip east of the bank rows is 6.2 um. The spine was first planned at 60 um. It
-was raised to 68 um after the first global routes of the top overflowed in the spine, which also widens the
-die to fit the larger banks. The placement and global route of the top on the first floorplan are recorded in
-``runs/msc_slice_place_grt.rst``, and those on this one in ``runs/msc_first_pass.rst``.
+channel between the bank columns (x 273.384 to 285.21) is 11.8 um, and the gap between the lower bank row and
+``u_sched`` is 3.5 um. The strip east of the bank rows is 24.5 um. The spine was first planned at 60 um and
+raised to 68 um after the first global routes of the top overflowed in the spine. At 68 um the memory hub's
+columns still needed 102 to 114% of the spine's horizontal tracks, because only M2, M4 and M6 run east to west
+at the top and the partitions block them, so the spine is now 88 um, with 29% more of those tracks. The
+placements and global routes of the top on the earlier floorplans are recorded in
+``runs/msc_slice_place_grt.rst`` and ``runs/msc_first_pass.rst``, and on this one in ``runs/msc_second_pass.rst``.
 
 Partition sizes
 ---------------
@@ -542,9 +544,11 @@ link column, beside the tag compare logic, placed R0. The columns below are for 
      - 16.72
      - data SRAM 3 (bits 511:384), R0
 
-The rows under the data SRAMs (y 1.08 to 9.72) run the whole width, so each pin field also lies under SRAMs.
-On the port edge the link-side ports (``req_*``, ``rsp_*``) lie in the outer field (bank x 2.1 to 82) and
-the memory-side ports (``mreq_*``, ``fill_*``) in the inner field (bank x 119.4 to 197.7), on M3 and M5. Clock,
+The rows under the data SRAMs (y 1.08 to 9.72) run the whole width, so the pin fields also lie under the inner
+data SRAMs, but not under the outer ones, where a pin could rise only on M5 between the grid's straps (the first
+detailed route stalled there). On the port edge the link-side ports (``req_*``, ``rsp_*``) lie in the outer
+field (bank x 18.3 to 82) and the memory-side ports (``mreq_*``, ``fill_*``) in the inner field (bank x 119.4
+to 181.5), on M3 and M5. Clock,
 reset, scan, ``cfg_*``, ``evt_*`` and ``ready`` lie between them. Because the east banks are mirrored, the
 four memory-side fields meet around the channel at the die's centre, under and over the memory hub. The
 link fields of ``u_bank0`` and ``u_bank2`` lie west of the keep-out, and those of ``u_bank1`` and
@@ -571,9 +575,9 @@ Pins
      - Slots used
    * - top west, link port
      - 1,084
-     - 258.6 um (y 85.4 to 344), M4 and M6
+     - 278.5 um (y 85.4 to 364), M4 and M6
      - one track
-     - 1,084 of 9,428 (11%)
+     - 1,084 of 10,150 (11%)
    * - top east, controller port (south band)
      - 1,073
      - 85.4 um, M4 and M6
@@ -581,19 +585,19 @@ Pins
      - 1,073 of 3,113 (34%)
    * - top south, AHB-Lite, clocks, resets, scan
      - 135
-     - x 2 to 152.5, M5
+     - x 2 to 162.3, M5
      - one track
      - under 10%
    * - bank link field
      - 1,076
-     - 79.9 um (x 2.1 to 82), M3 and M5
+     - 63.7 um (x 18.3 to 82), M3 and M5
      - one track
-     - 1,076 of 3,884 (28%)
+     - 1,076 of 3,097 (35%)
    * - bank memory field
      - 1,064
-     - 78.3 um (x 119.4 to 197.7), M3 and M5
+     - 62.1 um (x 119.4 to 181.5), M3 and M5
      - one track
-     - 1,064 of 3,806 (28%)
+     - 1,064 of 3,019 (35%)
    * - scheduler north
      - 1,110
      - 225.9 um, M3 and M5
@@ -755,8 +759,8 @@ to sign-off as the grid's power sources, in the ``[power]`` table of ``signoff/m
 ``scripts/bumps.py`` writes from the die size (run it again whenever the die changes). Each rail has a 16 um
 bump every 60 um across and 50 um up, centred on one of its own M9 straps (1.6 um wide every 30 um, VDD from
 x 5 um, VSS 15 um east of it), with the VDD and VSS bumps offset by 45 um. A bump is fed at three points 8 um
-apart along its strap, since one point alone overstates the drop under the pad. The die of 481.572 x 343.98
-um takes 56 bumps of each rail, the first row centred 25 um in from the south edge.
+apart along its strap, since one point alone overstates the drop under the pad. The die of 509.544 x 363.96
+um takes 63 VDD and 56 VSS bumps, the first row centred 25 um in from the south edge.
 Each partition has its own grid up to M6 (M1 and M2 rails, M5 and M6 straps) with supply pins on M6, and the
 top joins them through M7. The top's own cell areas have the same lower grid. No supply wire enters the
 keep-out below M7.

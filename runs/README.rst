@@ -136,3 +136,30 @@ overflowed tiles where no global route was run.
      - 252,223
      - n.a.
      - 41,379 after the tree
+   * - `bank, second pass <msc_second_pass.rst>`_
+     - ``msc_bank``, pin fields clear of the outer SRAMs
+     - routed, whole sign-off run
+     - -389.7
+     - -42,680
+     - -157.3 (FF)
+     - 4,039
+     - 0
+     - 26,682, 53.5% (7.93% hold cells)
+   * - `top run C <msc_second_pass.rst>`_
+     - top, 68 um spine, new bank pins
+     - clock tree, global route
+     - not timed
+     - not timed
+     - not repaired
+     - 272,675
+     - n.a.
+     - stock tree
+   * - `top run D <msc_second_pass.rst>`_
+     - top, 88 um spine, partitions typed as core cells for the route
+     - clock tree, global route (two rounds)
+     - not timed
+     - not timed
+     - not repaired
+     - 17,476
+     - see record
+     - 50,414 nets

@@ -7,7 +7,7 @@ the memory hub and an AHB-Lite register slave. It places two hardened partitions
 (four copies, each with four 64x28 tag SRAMs and four 256x128 data SRAMs) and the scheduler `msc_sched`
 (a reorder queue and a 64-line write buffer in eight 64x64 register files).
 
-![The top placed on the partitions of the first full pass, cell density (run: first full pass, top run A)](runs/msc_first_pass_top_layout.png)
+![The top on its second-pass floorplan: four bank copies, the scheduler, the 88 um spine with the monitor keep-out, and the pin fields (run: top run D with the clock trunk, second pass)](runs/msc_second_pass_top_layout.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst), the
 review of the plan in [doc/design_review.rst](doc/design_review.rst), and the record of runs in
@@ -15,41 +15,53 @@ review of the plan in [doc/design_review.rst](doc/design_review.rst), and the re
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit fa3cb84 (see below). In the first full pass
-both partitions were sized again at their specified utilizations and taken through their clock trees and
-global routing. The scheduler is routed without a DRC marker, has a GDS and hand-off views, and had a whole
-`signoff run` (FAIL on setup by 40.9 ps, hold by 1.2 ps, slew, clock slew and IR drop; the rest passes).
-The bank's detailed route stalled at about 2,100 markers, all in the port band under its outer data SRAMs,
-and was stopped in round 8, so it has no GDS or whole run yet. The top was placed on the new outlines with its scan chains, given
-a first clock tree and routed globally; its global route still overflows and its stock clock tree is far
-from the budget, so the top has no detailed route, GDS or whole run. Timing figures rest on the
-typical-only SRAM views and, unless a run says otherwise, on placement or global-route parasitics: they are
-estimates. Every open item is listed in [signoff/pending](signoff/pending). Figures come from the runs
-named, on commits ebaf14c to fa3cb84 (the partitions' RTL differs between them only by one declaration in
-the scheduler's intake); the bench, coverage and mutant figures from commit adbf9d4.
+The design is **not signed off**. The RTL is frozen at commit fa3cb84 (see below). Both partitions are now
+routed without a DRC marker, streamed to GDS, given hand-off views and a whole `signoff run`, and both runs
+FAIL. The bank (second pass) fails on setup by 390 ps and hold by 157 ps, because the gated branches of its
+clock tree arrive up to 270 ps after its port registers, and on slew and IR drop. The scheduler (first pass)
+fails on setup by 40.9 ps, hold by 1.2 ps, slew, clock slew and IR drop. The top's global route was blocked
+from M7 over the partitions by the router's own rule for blocks; routed with the partitions typed as core cells
+and with the spine raised to 88 um, it overflows 17,476 after two rounds (from 272,675), and its detailed route
+was started in this pass. The top has no GDS or whole run yet. Timing figures rest on the typical-only SRAM
+views and, unless a run says otherwise, on placement or global-route parasitics: they are estimates. Every open
+item is listed in [signoff/pending](signoff/pending). The bank's figures come from commit 9205774, the top's
+global route from d52e20e, the scheduler's from ebaf14c to fa3cb84 (the partitions' RTL differs between them
+only by one declaration in the scheduler's intake), and the mutant figures from c0f51cc.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Hit throughput, hits spread across banks | at least 57.6 GB/s | 57.61 GB/s | bench `+test=workload` under `signoff run --only design,bench` |
 | Read-hit latency, farthest bank | at most 10 cycles | 8 cycles | bench `+test=workload` |
 | Coverage, lines and branches | at least 90% | 100% at every level | `signoff run --only coverage` |
-| Mutants caught | 26 of 30 and 14 of 20 | top 29 and 18; bank 22 and 19 (**missed**); scheduler 20 and 17 (**missed**) | `signoff run --only mutants` |
-| Core clock 900 MHz at SS, setup | slack at least 0 | scheduler -40.9 ps routed and extracted (**missed**, whole sign-off run); bank +119.6 ps placed; top -103 ps after global route (run A, ideal clock) | [first full pass](runs/msc_first_pass.rst) |
-| Hold at SS and FF | slack at least 0 | scheduler -1.2 ps at FF routed (**missed**, two endpoints); bank repaired at its tree; top not repaired | [first full pass](runs/msc_first_pass.rst) |
-| Insertion delay | at most 595 ps | bank 225 to 346 ps and scheduler 354 to 476 ps inside the partitions; top registers 575 to 1,238 ps (**missed**) | [first full pass](runs/msc_first_pass.rst) |
-| Skew across the core domain | at most 100 ps | scheduler alone 122 ps, top 662 ps (**missed**) | [first full pass](runs/msc_first_pass.rst) |
-| Hold buffers | under 10% of cell area | bank 12.6% after its tree (**missed**), scheduler 8.35% routed | [first full pass](runs/msc_first_pass.rst) |
-| Utilization bank / scheduler | 54% / 52% | 54.8% / 54.1% after the tree | [first full pass](runs/msc_first_pass.rst) |
-| Plain channels between partitions | at most 12 um | 12.1 um between the bank columns (**missed** by the on-track snap; the floorplan now plans 11.9 um) | [first full pass](runs/msc_first_pass.rst) |
-| SLVT share | at most 28% of cells | bank 8.0%, scheduler 5.9% | [first full pass](runs/msc_first_pass.rst) |
-| Scan | every chain flushes | bank 4 and scheduler 4 chains; top 8 chains through the partitions, 4,336 to 6,987 flops (placed netlists) | `make check-scan-shift` |
-| Static IR drop | 3% (2% top, 1% partition) | scheduler 1.59% VDD, 1.42% VSS (**missed**); bank and top not measured | [first full pass](runs/msc_first_pass.rst) |
-| Spine cuts of the plan | routable | keep-out bands at 62% and 68% of their tracks, but the top's global route overflows (221,039) | [first full pass](runs/msc_first_pass.rst) |
+| Mutants caught | 26 of 30 and 14 of 20 | top 30 and 18; scheduler 27 and 19; bank 23 and 19 (**missed**, the seven survivors change nothing at the slice's ports) | `signoff run --only mutants` |
+| Core clock 900 MHz at SS, setup | slack at least 0 | bank -390 ps routed (**missed**, whole run); scheduler -40.9 ps routed (**missed**, whole run); top -103 ps after global route (first pass, run A, ideal clock) | [second pass](runs/msc_second_pass.rst), [first pass](runs/msc_first_pass.rst) |
+| Hold at SS and FF | slack at least 0 | bank -157 ps (**missed**, 1,517 endpoints at FF); scheduler -1.2 ps at FF (**missed**, two endpoints); top not repaired | [second pass](runs/msc_second_pass.rst), [first pass](runs/msc_first_pass.rst) |
+| Insertion delay | at most 595 ps | partitions alone: bank 225 to 346 ps and scheduler 354 to 476 ps at their trees; top trunk in a session of its own on the first pass's placement (placement parasitics): bank flops 562 to 571 ps mean, data SRAMs up to 654 ps (**missed**) | [second pass](runs/msc_second_pass.rst) |
+| Skew across the core domain | at most 100 ps | scheduler alone 122 ps, bank port registers 85 ps before the mean; trunk estimate 130 ps flat (**missed**) | [second pass](runs/msc_second_pass.rst) |
+| Hold buffers | under 10% of cell area | bank 7.93% routed, scheduler 8.35% routed | [second pass](runs/msc_second_pass.rst) |
+| Utilization bank / scheduler | 54% / 52% | 53.5% / 54.2% routed | [second pass](runs/msc_second_pass.rst) |
+| Plain channels between partitions | at most 12 um | 11.8 um between the bank columns (top run D); the die's margins beside the outer banks and south of the lower banks are plain and wider (**missed** by the own check) | [second pass](runs/msc_second_pass.rst) |
+| SLVT share | at most 28% of cells | bank 8.6%, scheduler 5.9% | [second pass](runs/msc_second_pass.rst) |
+| Scan | every chain flushes | bank 4 and scheduler 4 chains; top 8 chains through the partitions, 4,336 to 6,987 flops (placed netlists, first pass) | `make check-scan-shift` |
+| Static IR drop | 3% (2% top, 1% partition) | bank 1.17% VDD, 1.21% VSS; scheduler 1.59% VDD, 1.42% VSS (**missed**); top not measured | [second pass](runs/msc_second_pass.rst) |
+| Spine cuts of the plan | routable | global route of the top overflows 17,476 after two rounds (88 um spine, run D) | [second pass](runs/msc_second_pass.rst) |
+
+Found in this pass and not yet fixed:
+
+- The bench found that the scheduler counts AGE_PROMOTIONS once for each issue that promotes entries, not once
+  for each promoted entry as [doc/interface.rst](doc/interface.rst) states (with the age limit at 2 and 16
+  reads queued, the counter rose by 2 while 10 entries were promoted). Either the RTL or the specification must
+  change at the next scheduler build; the check was not added to the bench.
+- The clock plan's budget cannot be met as written: the bank's data SRAMs take 346 ps inside the partition,
+  which leaves 249 ps of the 595 ps for the trunk, and the trunk reaches the banks' pins at about 300 ps.
+- The bank's gated clock branches (response queue, fill buffer) have first buffers that drive 46 to 54 fF of
+  wire, and arrive up to 270 ps after the port registers once routed. Their tree must be rebuilt.
 
 The RTL was frozen at commit fa3cb84 after the memory hub's request register, the pipelined prefetcher pick,
 the scheduler's landing-entry clock gates and the scan chains through the partitions. The partitions'
-outlines at the freeze are 199.8 x 95.04 um (bank) and 230.04 x 81.54 um (scheduler), and the die 481.572 x
-343.98 um, derived in [doc/plan.rst](doc/plan.rst) ("Outlines at RTL freeze"). After the freeze an RTL
+outlines at the freeze are 199.8 x 95.04 um (bank) and 230.04 x 81.54 um (scheduler), derived in
+[doc/plan.rst](doc/plan.rst) ("Outlines at RTL freeze"). The die was 481.572 x 343.98 um at the freeze and is
+509.544 x 363.96 um since the spine was raised to 88 um in the second pass ("Die and regions"). After the freeze an RTL
 change needs a reason from a report, a review or a failing test.
 
 Synthesis gave 20,242 cells for the bank, 43,617 for the scheduler at `ROQ_DEPTH` 16 and about 26,900 for
