@@ -27,19 +27,19 @@ msc_sched,bench_hit_latency_cycles,8
 msc_sched,bench_hit_window_end_ns,3173.67
 msc_sched,bench_hit_window_start_ns,951.671
 msc_sched,bench_prefetch_useful,5
-msc_sched,bench_prefetches,7
+msc_sched,bench_prefetches,6
 msc_sched,bench_seq_hit_gbps,57.61
 msc_sched,bench_starved_read_cycles,193
 msc_sched,bench_wbuf_waiting_peak,64
-msc_sched,cell_area_um2,8202.78
+msc_sched,cell_area_um2,8210.57
 msc_sched,core_area_um2,18089.1
 msc_sched,die_area_um2,18757.5
 msc_sched,excepted_endpoints,0
 msc_sched,exceptions,4
-msc_sched,hold_slack_ns,-0.001157
+msc_sched,hold_slack_ns,-0.008589
 msc_sched,period_ns,1.111
-msc_sched,power_mw,65.3188
-msc_sched,setup_slack_ns,-0.040891
+msc_sched,power_mw,65.3449
+msc_sched,setup_slack_ns,-0.005671
 msc_sched,synth_cells,43957
 msc_sched,timed_endpoints,44970
-msc_sched,wire_length_um,522319
+msc_sched,wire_length_um,522522

@@ -18,15 +18,17 @@ review of the plan in [doc/design_review.rst](doc/design_review.rst), and the re
 The design is **not signed off**. The RTL is frozen at commit fa3cb84 (see below). Both partitions are now
 routed without a DRC marker, streamed to GDS, given hand-off views and a whole `signoff run`, and both runs
 FAIL. The bank (second pass) fails on setup by 390 ps and hold by 157 ps, because the gated branches of its
-clock tree arrive up to 270 ps after its port registers, and on slew and IR drop. The scheduler (first pass)
-fails on setup by 40.9 ps, hold by 1.2 ps, slew, clock slew and IR drop. The top's global route was blocked
+clock tree arrive up to 270 ps after its port registers, and on slew and IR drop. The scheduler, after a
+scripted ECO on its routed database, fails on setup by 5.7 ps, hold by 8.6 ps, one port register's skew by
+0.1 ps and IR drop (before the ECO: 40.9 ps, 1.2 ps, 49 slew pins and clock slew). The top's global route was blocked
 from M7 over the partitions by the router's own rule for blocks; routed with the partitions typed as core cells
 and with the spine raised to 88 um, it overflows 17,476 after two rounds (from 272,675), and its detailed route
 was started in this pass. The top has no GDS or whole run yet. Timing figures rest on the typical-only SRAM
 views and, unless a run says otherwise, on placement or global-route parasitics: they are estimates. Every open
 item is listed in [signoff/pending](signoff/pending). The bank's figures come from commit 9205774, the top's
 global route from d52e20e, the scheduler's from ebaf14c to fa3cb84 (the partitions' RTL differs between them
-only by one declaration in the scheduler's intake), and the mutant figures from c0f51cc.
+only by one declaration in the scheduler's intake) with the ECO stage of de76329, and the mutant figures from
+c0f51cc.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,11 +36,11 @@ only by one declaration in the scheduler's intake), and the mutant figures from 
 | Read-hit latency, farthest bank | at most 10 cycles | 8 cycles | bench `+test=workload` |
 | Coverage, lines and branches | at least 90% | 100% at every level | `signoff run --only coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | top 30 and 18; scheduler 27 and 19; bank 23 and 19 (**missed**, the seven survivors change nothing at the slice's ports) | `signoff run --only mutants` |
-| Core clock 900 MHz at SS, setup | slack at least 0 | bank -390 ps routed (**missed**, whole run); scheduler -40.9 ps routed (**missed**, whole run); top -103 ps after global route (first pass, run A, ideal clock) | [second pass](runs/msc_second_pass.rst), [first pass](runs/msc_first_pass.rst) |
-| Hold at SS and FF | slack at least 0 | bank -157 ps (**missed**, 1,517 endpoints at FF); scheduler -1.2 ps at FF (**missed**, two endpoints); top not repaired | [second pass](runs/msc_second_pass.rst), [first pass](runs/msc_first_pass.rst) |
+| Core clock 900 MHz at SS, setup | slack at least 0 | bank -390 ps routed (**missed**, whole run); scheduler -5.7 ps routed after its ECO (**missed**, whole run); top -103 ps after global route (first pass, run A, ideal clock) | [second pass](runs/msc_second_pass.rst), [first pass](runs/msc_first_pass.rst) |
+| Hold at SS and FF | slack at least 0 | bank -157 ps (**missed**, 1,517 endpoints at FF); scheduler -8.6 ps at FF after its ECO (**missed**, six endpoints); top not repaired | [second pass](runs/msc_second_pass.rst), [first pass](runs/msc_first_pass.rst) |
 | Insertion delay | at most 595 ps | partitions alone: bank 225 to 346 ps and scheduler 354 to 476 ps at their trees; top trunk in a session of its own on the first pass's placement (placement parasitics): bank flops 562 to 571 ps mean, data SRAMs up to 654 ps (**missed**) | [second pass](runs/msc_second_pass.rst) |
 | Skew across the core domain | at most 100 ps | scheduler alone 122 ps, bank port registers 85 ps before the mean; trunk estimate 130 ps flat (**missed**) | [second pass](runs/msc_second_pass.rst) |
-| Hold buffers | under 10% of cell area | bank 7.93% routed, scheduler 8.35% routed | [second pass](runs/msc_second_pass.rst) |
+| Hold buffers | under 10% of cell area | bank 7.93% routed, scheduler 8.37% after its ECO | [second pass](runs/msc_second_pass.rst) |
 | Utilization bank / scheduler | 54% / 52% | 53.5% / 54.2% routed | [second pass](runs/msc_second_pass.rst) |
 | Plain channels between partitions | at most 12 um | 11.8 um between the bank columns (top run D); the die's margins beside the outer banks and south of the lower banks are plain and wider (**missed** by the own check) | [second pass](runs/msc_second_pass.rst) |
 | SLVT share | at most 28% of cells | bank 8.6%, scheduler 5.9% | [second pass](runs/msc_second_pass.rst) |
@@ -80,6 +82,7 @@ command, which is the project's sign-off and is not part of this repository.
 | `make sim` | the bench's runs on the RTL (`signoff run --only design,bench` at the top) |
 | `make model` | both ordering models (outside CI) |
 | `make bank-place`, `make sched-place` | a partition through placement (likewise `-cts`, `-route`, `-final`) |
+| `make sched-eco` | the scheduler's ECO stage on its routed database (`flow/scripts/eco.tcl`), whose result the scheduler's views and sign-off read |
 | `make bank-views`, `make sched-views` | a partition to GDS and its hand-off views under `build/views`: LEF, GDS, Liberty at each corner, netlist, SPEF and constraints |
 | `make slice-synth` to `make slice-final` | the top through each ORFS stage, on the delivered partition views (`make slice-views` writes views of placed partitions until then) |
 | `make signoff` | every level to GDS, a whole `signoff run` at each level (partitions first), then `make check-all` |
