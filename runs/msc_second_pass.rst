@@ -80,6 +80,13 @@ structure check failed only on ``test_mode``, which the bank does not read, and 
      - 23 of 30
      - see ``signoff/pending``
 
+The long wires were read from the routed database: the fill buffer's first gated-clock buffer stands at bank
+x 102.8 um and its only load, the next tree buffer, at x 65.6 um on the same row, 37 um apart across data
+SRAM 1, which blocks M1 to M4 there, yet the net carries 54 fF of wire, about 300 um. The tree stage estimated
+these nets as straight wires, so its latencies (115 to 297 ps) did not foresee the routed ones. The bank's tree
+must keep its buffers on one side of an SRAM, or route those nets first on M5 and M6, before its timing can
+be judged again.
+
 Own checks on the routed bank: hold cells 7.93% and SLVT 8.61% of cells (``scripts/cell_mix.tcl``),
 utilization 53.5% (``scripts/floorplan_targets.tcl``). No ECO was run on the bank.
 
