@@ -41,7 +41,7 @@ c0f51cc.
 | Insertion delay | at most 595 ps | partitions alone: bank 225 to 346 ps and scheduler 354 to 476 ps at their trees; top trunk in a session of its own on the first pass's placement (placement parasitics): bank flops 562 to 571 ps mean, data SRAMs up to 654 ps (**missed**) | [second pass](runs/msc_second_pass.rst) |
 | Skew across the core domain | at most 100 ps | scheduler alone 122 ps, bank port registers 85 ps before the mean; trunk estimate 130 ps flat (**missed**) | [second pass](runs/msc_second_pass.rst) |
 | Hold buffers | under 10% of cell area | bank 7.93% routed, scheduler 8.37% after its ECO | [second pass](runs/msc_second_pass.rst) |
-| Utilization bank / scheduler | 54% / 52% | 53.5% / 54.2% routed | [second pass](runs/msc_second_pass.rst) |
+| Utilization bank / scheduler | 54% / 52% | 53.5% routed / 54.3% after its ECO | [second pass](runs/msc_second_pass.rst) |
 | Plain channels between partitions | at most 12 um | 11.8 um between the bank columns (top run D); the die's margins beside the outer banks and south of the lower banks are plain and wider (**missed** by the own check) | [second pass](runs/msc_second_pass.rst) |
 | SLVT share | at most 28% of cells | bank 8.6%, scheduler 5.9% | [second pass](runs/msc_second_pass.rst) |
 | Scan | every chain flushes | bank 4 and scheduler 4 chains; top 8 chains through the partitions, 4,336 to 6,987 flops (placed netlists, first pass) | `make check-scan-shift` |
