@@ -298,3 +298,10 @@ IR drop                     1.59% VDD, 1.42% VSS             1.59% VDD, 1.42% VS
 The top's floorplan of run D after the tree stage with the trunk (``build/flow_top6``): the four bank copies,
 the scheduler under the channel, the spine with the monitor keep-out, and the pin fields on the west, east
 and south edges. The top's own cells are too small to show at this scale.
+
+Continuous integration
+----------------------
+
+``.ci/run`` ran on a clean clone of de76329 with an empty ``HOME`` and ``CI_THREADS=4``, beside the top's
+detailed route: 12 passed, 0 failed, 57 minutes (the checks' own times). The commits after it change only
+documents, records and ``signoff/pending``.
