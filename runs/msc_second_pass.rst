@@ -269,8 +269,12 @@ first round 67 minutes with a peak of 28.9 GB::
 
    [INFO DRT-0199]   Number of violations = 57534.
    [INFO DRT-0267] cpu time = 08:13:17, elapsed time = 01:06:54, memory = 25086.88 (MB), peak = 28879.69 (MB)
+   [INFO DRT-0199]   Number of violations = 33796.
+   [INFO DRT-0267] cpu time = 10:36:04, elapsed time = 01:26:21, memory = 25108.86 (MB), peak = 29606.80 (MB)
 
-The later rounds did not end within this pass, so the top has no GDS and no whole sign-off run. A route of
+The route was stopped early in its third round, at the end of this pass, so the top has no GDS and no whole
+sign-off run. At this rate it would not have come near zero within four rounds: the global route's overflow
+must come down first. A route of
 this size cannot share the machine with a partition's detailed route (15 to 21 GB each).
 
 Scheduler sign-off after the ECO
