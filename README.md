@@ -22,8 +22,8 @@ clock tree arrive up to 270 ps after its port registers, and on slew and IR drop
 scripted ECO on its routed database, fails on setup by 5.7 ps, hold by 8.6 ps, one port register's skew by
 0.1 ps and IR drop (before the ECO: 40.9 ps, 1.2 ps, 49 slew pins and clock slew). The top's global route was blocked
 from M7 over the partitions by the router's own rule for blocks; routed with the partitions typed as core cells
-and with the spine raised to 88 um, it overflows 17,476 after two rounds (from 272,675), and its detailed route
-was started in this pass. The top has no GDS or whole run yet. Timing figures rest on the typical-only SRAM
+and with the spine raised to 88 um, it overflows 17,476 after two rounds (from 272,675). Its detailed route
+came to 33,796 markers after two rounds and was stopped, so the top has no GDS or whole run yet. Timing figures rest on the typical-only SRAM
 views and, unless a run says otherwise, on placement or global-route parasitics: they are estimates. Every open
 item is listed in [signoff/pending](signoff/pending). The bank's figures come from commit 9205774, the top's
 global route from d52e20e, the scheduler's from ebaf14c to fa3cb84 (the partitions' RTL differs between them
