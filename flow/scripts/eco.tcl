@@ -322,10 +322,15 @@ foreach inst [$block getInsts] {
 set removed [expr {[dict size $masters_before] + $inserted - [llength [$block getInsts]]}]
 progress "edits: $inserted cells inserted ($clock_buffers clock buffers), $sized resized, $removed removed"
 
-# Take the wires off every net whose pins, cells or cell positions changed, so that it is routed again.
+# Take the wires off every net whose pins, cells or cell positions changed, so that it is routed again, or with
+# ECO_ROUTE_FRESH off every signal net.
+# Routed around the kept wiring, the bank's 4,251 changed nets left 23,067 markers after the first round and 1,015
+# after the twelfth (fourth pass), while the bank's first route of all its nets was down to 120 after its sixth round.
+# In the router's public source (FlexDR::main) kept wiring is held fixed only in the first three rounds.
+set fresh [setting ECO_ROUTE_FRESH 0]
 set rerouted 0
 dict for {name signature} [net_signatures] {
-  if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $signature} {
+  if {!$fresh && [dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $signature} {
     continue
   }
   set wire [[$block findNet $name] getWire]
