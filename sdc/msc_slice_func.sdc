@@ -10,7 +10,15 @@ create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 33 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
-# Hold scan shift and the test reset bypass off, as every functional path is timed with them inactive.
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# Hold the test reset bypass off, as every functional path is timed with it inactive.
+set_case_analysis 0 [get_ports test_mode]
+
+# Hold the scan enable low at sign-off only, as the partitions do. Held low in the flow too, it was a constant net that
+# the flow never buffered: in the fourth pass's placement it drove 10,674 scan flops, 17 clock gates and the five
+# partitions' pins from its port, and after the second round of the top's detailed route it took part in 897 of the
+# 7,952 markers (fifth pass).
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 source sdc/msc_slice_interfaces.sdc
