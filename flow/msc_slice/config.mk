@@ -101,7 +101,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 2 -congestion_report_iter_step
 export SKIP_INCREMENTAL_REPAIR = 1
 # The kit has no antenna rules, and on a route with overflow the antenna repair drops the routes (EST-0005 after it).
 export SKIP_ANTENNA_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 4
+# Four rounds, with the router's marker report after each one from the second on. At placement density 0.30 the
+# first round left 31,591 markers and the second 7,952, each in about 57 minutes on 10 threads at up to 29.7 GB
+# (fifth pass).
+export DETAILED_ROUTE_ARGS = -droute_end_iter 3 -drc_report_iter_step 1 -verbose 1
 export PRE_FINAL_REPORT_TCL = $(SLICE_SCRIPTS)/layer_rc.tcl
 export SKIP_REPORT_METRICS = 1
 # Keep the database of a global route that overflows, so that its congestion can be studied.

@@ -20,7 +20,7 @@ SLICE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/msc_s
   BANK_VIEWS=$(SLICE_BANK_VIEWS) SCHED_VIEWS=$(SLICE_SCHED_VIEWS) DONT_USE_CELLS="$(SLICE_DONT_USE)"
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-clean
-.PHONY: slice-views slice-place-repair slice-grt-place slice-cuts slice-images slice-early
+.PHONY: slice-views slice-place-repair slice-grt-place slice-cuts slice-images slice-early slice-image
 
 slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route:
 	$(SLICE_ORFS) $(patsubst slice-%,%,$@)
@@ -83,3 +83,9 @@ slice-images:
 slice-early: $(SLICE_RESULTS)/3_6_place_repair_timing.odb
 	signoff run signoff/msc_slice.toml --early $< \
 	  -D bank_views=$(patsubst $(CURDIR)/%,%,$(SLICE_BANK_VIEWS)) -D sched_views=$(patsubst $(CURDIR)/%,%,$(SLICE_SCHED_VIEWS))
+
+# picture of the routed top, without the power grid
+SLICE_PNG ?= runs/msc_slice_route.png
+slice-image:
+	MSC_ODB=$(SLICE_RESULTS)/6_final.odb MSC_PNG=$(SLICE_PNG) xvfb-run -a openroad -no_splash -exit -threads 4 \
+	  flow/scripts/layout_image.tcl
