@@ -101,6 +101,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 2 -congestion_report_iter_step
 export SKIP_INCREMENTAL_REPAIR = 1
 # The kit has no antenna rules, and on a route with overflow the antenna repair drops the routes (EST-0005 after it).
 export SKIP_ANTENNA_REPAIR = 1
+# The same after detailed routing. In the fifth pass the antenna check that follows the route ran single-threaded for
+# over 20 minutes on the unbuffered scan enable (10,697 pins), whose wires it merges shape by shape, and the routed
+# database was saved from the running session. The flow's last antenna check after the route still runs.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Four rounds, with the router's marker report after each one from the second on. At placement density 0.30 the
 # first round left 31,591 markers and the second 7,952, each in about 57 minutes on 10 threads at up to 29.7 GB
 # (fifth pass).
