@@ -109,7 +109,7 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # first round left 31,591 markers and the second 7,952, each in about 57 minutes on 10 threads at up to 29.7 GB
 # (fifth pass).
 export DETAILED_ROUTE_ARGS = -droute_end_iter 3 -drc_report_iter_step 1 -verbose 1
-export PRE_FINAL_REPORT_TCL = $(SLICE_SCRIPTS)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(SLICE_SCRIPTS)/pre_final_report.tcl
 export SKIP_REPORT_METRICS = 1
 # Keep the database of a global route that overflows, so that its congestion can be studied.
 export GENERATE_ARTIFACTS_ON_FAILURE = 1
