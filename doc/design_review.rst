@@ -31,7 +31,10 @@ named by its plusargs, as listed in the bench entry of ``designs/msc_slice.json`
        stage overflows 11,454 (17,476 in run D), almost all horizontal at the memory hub's centre (x 250 to
        310 um), so the fix is not yet shown. With the memory hub merging each bank column first, 8,358.
        Fourth pass (``runs/msc_fourth_pass.rst``): separate fences for each column's landing registers gave
-       9,305, the overflow moving to the hub's centre. The routed top is still planned
+       9,305, the overflow moving to the hub's centre; at placement density 0.30, 4,150. Fifth pass
+       (``runs/msc_fifth_pass.rst``): the top's detailed route from that global route ends its four rounds
+       with 1,610 markers, 958 in the spine and 431 at u_bank3's north-west corner, where the memory hub's
+       buses leave the spine on M7, so the cuts are routed but not yet clean.
    * - R2
      - With registered valid and ready, ready arrived two edges late. A bank sent a response that the top
        could not hold when ``lk_rsp_ready`` fell, so it was lost or sent twice.

@@ -108,7 +108,10 @@ namespace eval flat {
     # constraints
     # The top's constraints hold for the whole slice, since the partitions' own add no exception. The SRAM derate is
     # the partitions' (only a typical view exists), applied here because the top's constraints know no SRAM.
+    # The scan enable is held low only in sign-off sessions (the flow leaves it free to buffer it), so this session
+    # says it is one.
     set ::clock_tree_built 1
+    set ::env(SIGNOFF_MODE) $mode
     read_sdc sdc/msc_slice_$mode.sdc
     set srams [get_lib_cells -quiet {*/fakeram7_64x28 */fakeram_256x128 */fakeregfile_64x64}]
     set_timing_derate -early -cell_delay 0.90 $srams
