@@ -226,3 +226,30 @@ overflowed tiles where no global route was run.
      - 8,358
      - 84,927
      - peak 23.0 GB
+   * - `scheduler whole run, fifth pass <msc_fifth_pass.rst>`_
+     - ``msc_sched``, routed, before its ECO stage
+     - whole ``signoff run``
+     - -53.9
+     - -1,960
+     - +1.6
+     - 0
+     - 0
+     - 7,893.7 um2 of cells; SIGNOFF FAIL (electrical, record)
+   * - `bank ECO, every net routed again <msc_fifth_pass.rst>`_
+     - ``msc_bank``, ECO stage with ``ECO_ROUTE_FRESH``
+     - repair, four rounds of detailed route, GDS
+     - -128.0
+     - -886
+     - -1.1
+     - n.a.
+     - 1,217
+     - flow extraction after the route (-3.6 ps before it); 94 min on 6 threads
+   * - `top, detailed route at density 0.30 <msc_fifth_pass.rst>`_
+     - top, placement density 0.30
+     - detailed route (four rounds), fill, GDS
+     - see the whole run
+     - see the whole run
+     - not repaired
+     - 4,150
+     - 1,610
+     - 2 h 39 min on 10 threads, peak 29.7 GB

@@ -16,33 +16,42 @@ review of the plan in [doc/design_review.rst](doc/design_review.rst), and the re
 ## Status
 
 The design is **not signed off**. The third pass rebuilt every level from synthesis
-([runs/msc_third_pass.rst](runs/msc_third_pass.rst)); the fourth pass
-([runs/msc_fourth_pass.rst](runs/msc_fourth_pass.rst)) ran on the same builds and finished what the third had
-left running.
+([runs/msc_third_pass.rst](runs/msc_third_pass.rst)); the fourth and fifth passes
+([runs/msc_fourth_pass.rst](runs/msc_fourth_pass.rst), [runs/msc_fifth_pass.rst](runs/msc_fifth_pass.rst)) ran
+on the same builds. Every level now has a routed database, a GDS and a whole `signoff run` (the bank's from the
+third pass, the scheduler's and the top's from the fifth).
 
-- Bank (files of commit 50681c7, routed, 14 markers at one corner of data SRAM 1): a whole `signoff run` of the
-  routed database before its ECO stage FAILS on routing, lvs, slack (setup -215.8 ps, hold -85.1 ps), clocks,
-  electrical and the record; its static IR drop is 0.84%, within the partition's 1%. The ECO stage repaired
-  setup to -3.6 ps and hold to +1.2 ps on sign-off's parasitics (1,710 cells added), and its route of the
-  4,251 changed nets passed the point where the third pass's run stopped (DRT-1231), but it converges slowly:
-  23,067 markers after its first round, 1,015 after its twelfth, at about 30 minutes a round, and it had not
-  finished when this pass ended, so the bank has no ECO result.
-- Scheduler (files of commit 84e6bed): detailed-routed clean in six rounds on the denser M5 straps (flow
-  report after routing: setup -55.3 ps), and its static IR drop on the denser straps is 0.71%, within 1%. Its ECO
-  stage's first round repaired setup to -2.3 ps and hold to -1.9 ps (75 cells, 81 resized), but its detailed
-  route, like the bank's, appears to work over the whole block (20,456 markers 40% into its first round) and had not
-  finished when this pass ended.
-- Top: placement at a target density of 0.30 spreads the memory hub and halves global-route overflow to 4,150
-  (8,358 at 0.45). Separate fences for each bank column's landing registers were tried and not kept (9,305).
-  The top's first detailed route on this floorplan, from the 8,358-overflow route, left 84,927 markers after its
-  first round and was stopped, so the top has no routed database, GDS or whole run.
+- Top (fifth pass: the fourth pass's placement at density 0.30, routed, filled and streamed with the flow files
+  of 0d8e20a, the final database then given the name step of 414b922): detailed-routed for the first time, with
+  1,610 router markers left after four rounds (958 in the spine, 431 at u_bank3's north-west corner). It was
+  placed and routed on the third pass's views of the placed partitions and streamed with the routed partitions'
+  GDS (before their ECO stages). Its whole run FAILS on routing (1,612 violations) and lvs (109
+  shorts) from those markers; on electrical and slack (setup -218.3 ps, hold -126.5 ps on scan shift paths),
+  since the flow held the scan enable constant and never buffered it, and the top has no timing repair after its
+  tree; on equiv and rtl (the partitions' scan inputs, stitched behind the top's flops, and prefetcher and
+  register-file registers that the rtl check could not match by name); on grid and ir (supply pins of the clock
+  trunk's cells, since tied in the flow); on macros (the views' LEF), clocks (one port register 0.7 ps over) and
+  constrained (a constant id bit). Bench, coverage, mutants, crossings, structure, sdc and exceptions pass.
+  The run's drc, gatesim and record checks had not finished at this commit.
+- Scheduler (routed database of 84e6bed, before its ECO stage; fifth pass whole run): routing, drc, lvs, IR
+  (0.71%), bench, coverage and mutants pass; setup misses by 53.9 ps at 193 port captures of `mc_rsp_data`, 91
+  pins exceed the slew limit and one clock pin its slew limit; hold passes. Its ECO stage, which repairs these
+  before routing, has no finished route yet.
+- Bank (routed database of 50681c7): its whole run of the third pass FAILS on routing (14 markers at data SRAM 1),
+  lvs, slack (setup -215.8 ps, hold -85.1 ps), clocks, electrical and the record. The ECO stage now routes every
+  net again (`ECO_ROUTE_FRESH`), since its route around the kept wiring stalled near 1,000 markers.
+  The stage's fifth-pass run (94 minutes on 6 threads) left 1,217 markers after four rounds (1,933 around the kept
+  wiring). The whole run of its result (fifth pass): setup -175.7 ps at SS (74 endpoints), hold -1.1 ps at FF
+  (1 endpoint), 477 pins over the slew limit, port-register skew 84.4 ps, 1,197 routing violations and 96 LVS
+  shorts; equiv, rtl, IR (0.84%), bench, coverage and gatesim pass. Its drc, mutants and record checks had not
+  finished at this commit.
 
 The bank's whole run of the third pass judged its routed database before the ECO stage, with the sign-off files of
-commit d87b0df. The scheduler's last whole run is the second pass's (ebaf14c to fa3cb84 with the ECO stage of
-de76329), and the table keeps the second pass's figures where this pass has none. Timing figures rest
-on the typical-only SRAM views and, unless a run says otherwise, on placement or global-route parasitics: they
-are estimates. Every open item is listed in [signoff/pending](signoff/pending). The mutant figures come from
-c0f51cc, and the top's coverage and mutant runs pass again at fd13cef.
+commit d87b0df. The scheduler's and the top's whole runs of the fifth pass judged their routed databases with the
+sign-off files of this pass's commits (scheduler: 0c9d7cb; top: cc51d2a). The table keeps earlier passes'
+figures where this pass has none. Timing figures rest on the typical-only SRAM views and, unless a run says otherwise, on placement or global-route parasitics:
+they are estimates. Every open item is listed in [signoff/pending](signoff/pending). The mutant figures come
+from c0f51cc, and the top's coverage and mutant runs pass again in the fifth pass's whole run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -50,8 +59,8 @@ c0f51cc, and the top's coverage and mutant runs pass again at fd13cef.
 | Read-hit latency, farthest bank | at most 10 cycles | 8 cycles (fd13cef) | bench `+test=workload` |
 | Coverage, lines and branches | at least 90% | 100% at every level; top again at fd13cef | `signoff run --only coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | top 30 and 18; scheduler 27 and 19; bank 23 and 19 (**missed**, the seven survivors change nothing at the slice's ports) | `signoff run --only mutants` |
-| Core clock 900 MHz at SS, setup | slack at least 0 | bank -215.8 ps routed, before its ECO stage (third pass, whole run, **missed**), -3.6 ps after the ECO stage's repair, before its reroute (estimate); scheduler -26.4 ps after global route (third pass, flow report); second pass whole runs: bank -390 ps, scheduler -5.7 ps after its ECO (**missed**) | [third pass](runs/msc_third_pass.rst), [second pass](runs/msc_second_pass.rst) |
-| Hold at SS and FF | slack at least 0 | bank -85.1 ps at FF routed, before its ECO stage (third pass, whole run, **missed**, 520 endpoints), +1.2 ps after the ECO stage's repair, before its reroute (estimate); scheduler -8.6 ps at FF after its ECO (second pass, whole run, **missed**); top not repaired | [third pass](runs/msc_third_pass.rst), [second pass](runs/msc_second_pass.rst) |
+| Core clock 900 MHz at SS, setup | slack at least 0 | fifth pass whole runs of routed databases: top -218.3 ps (392 endpoints, no repair at the top, **missed**); scheduler -53.9 ps before its ECO stage (193 port captures, **missed**); bank -175.7 ps after its ECO stage with every net routed again (74 endpoints, **missed**; -215.8 ps and 592 endpoints before it, third pass) | [fifth pass](runs/msc_fifth_pass.rst), [third pass](runs/msc_third_pass.rst) |
+| Hold at SS and FF | slack at least 0 | fifth pass whole runs: top -126.5 ps at SS and -115.2 ps at FF (2,002 and 3,597 endpoints on scan shift paths, no hold repair at the top, **missed**); scheduler passes (+1.6 ps) before its ECO stage; bank -1.1 ps at FF after its ECO stage (1 endpoint, **missed**; -85.1 ps and 520 endpoints before it, third pass) | [fifth pass](runs/msc_fifth_pass.rst), [third pass](runs/msc_third_pass.rst) |
 | Insertion delay | at most 595 ps | third pass, top tree stage (placement parasitics): bank pins 261 to 267 ps and scheduler pin 194 ps, top registers 276 to 578 ps, partition registers about 500 ps on average | [third pass](runs/msc_third_pass.rst) |
 | Skew across the core domain | at most 100 ps | top registers alone spread over 302 ps at the top's tree stage (**missed**) | [third pass](runs/msc_third_pass.rst) |
 | Hold buffers | under 10% of cell area | second pass: bank 7.93% routed, scheduler 8.37% after its ECO | [second pass](runs/msc_second_pass.rst) |
@@ -59,15 +68,24 @@ c0f51cc, and the top's coverage and mutant runs pass again at fd13cef.
 | Plain channels between partitions | at most 12 um | 11.8 um between the bank columns; the die's margins beside the outer banks and south of the lower banks are plain and wider (**missed** by the own check) | [second pass](runs/msc_second_pass.rst) |
 | SLVT share | at most 28% of cells | second pass: bank 8.6%, scheduler 5.9% | [second pass](runs/msc_second_pass.rst) |
 | Scan | every chain flushes | bank 4 and scheduler 4 chains; top 8 chains through the partitions, 4,336 to 6,987 flops (placed netlists, first pass) | `make check-scan-shift` |
-| Static IR drop | 3% (2% top, 1% partition) | bank 0.84% with M5 straps every 2.7 um (third pass, whole run); scheduler 0.71% VDD, 0.68% VSS with M5 straps every 2.7 um (fourth pass, `signoff run --only ir` on the routed scheduler before its ECO stage; 1.59% at 5.4 um in the second pass); top not measured | [third pass](runs/msc_third_pass.rst), [fourth pass](runs/msc_fourth_pass.rst) |
-| Spine cuts of the plan | routable | global route of the top overflows 4,150 after two rounds (fourth pass, placement density 0.30; **missed**); the first detailed route, from 8,358 overflow, left 84,927 markers after one round and was stopped | [fourth pass](runs/msc_fourth_pass.rst) |
+| Static IR drop | 3% (2% top, 1% partition) | bank 0.84% with M5 straps every 2.7 um (third pass, whole run); scheduler 0.71% VDD, 0.68% VSS (fifth pass, whole run of the routed scheduler before its ECO stage); top not yet measured: the whole run's IR check could not run (supply pins of the clock trunk's cells), and a run on the database given the supply step stopped on bump sources that lay on no M9 strap (generator mended in 86b5150) | [third pass](runs/msc_third_pass.rst), [fifth pass](runs/msc_fifth_pass.rst) |
+| Spine cuts of the plan | routable | detailed-routed (fifth pass, from the global route with 4,150 overflow at placement density 0.30): 1,610 markers after four rounds, 958 in the spine and 431 where the memory hub's buses leave it over u_bank3 (**missed**) | [fifth pass](runs/msc_fifth_pass.rst), [fourth pass](runs/msc_fourth_pass.rst) |
 
-Found in the third and fourth passes and not yet fixed:
+Found in the third to fifth passes and not yet fixed:
 
 - The denser M5 straps left 14 markers at one corner of the bank's data SRAM 1, where the SRAM's read data and
   the nets under it meet on M4 and M6.
 - The top's remaining overflow (fourth pass) lies in the memory hub's lower half, mostly on `bank_fill_data`
-  and the hub's merged request data, and at the link hub's east end, where the east banks' link buses leave it.
+  and the hub's merged request data, and at the link hub's east end, where the east banks' link buses leave it;
+  the detailed route's markers (fifth pass) gather at the same places and at u_bank3's north-west corner.
+- The top's scan enable was never buffered (10,674 scan flops on its port), so the routed top misses slew by
+  hundreds of nanoseconds and its scan shift paths were never hold-repaired. The constraints now leave it free in
+  the flow (8d11bc6); the top's placement has not been run again since.
+- The top's flops are stitched ahead of the partitions' chains, so the partitions' scan inputs differ from the
+  RTL's and the synthesized netlist's (equiv, rtl). The rtl check also could not match 94 prefetcher and
+  register-file registers by name, and 65 of their neighbours' next states then differ (not yet traced).
+- The bank's ECO stage repairs timing on the first route's wiring and then routes every net again, which
+  undoes part of the repair (setup -3.6 ps before the reroute, -175.7 ps in sign-off after it).
 - The top's own registers spread over 302 ps under the taps' leaf trees, so the core domain misses its skew
   limit at the top alone.
 - The partitions' timing views give the scheduler's tree as 181 to 239 ps, against 312 ps in the flow's own tree
