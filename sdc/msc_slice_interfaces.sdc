@@ -62,3 +62,8 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # Drop hold from clk to hclk for the same reason.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
+# The scheduler builds each request id as a 0 bit, two address bits and a three-bit tag (writes take id 0), so the
+# id's top bit is a constant 0 for which its timing view has no arc, and the top's register of that bit would go
+# untimed. It is held at that value.
+set_case_analysis 0 [get_pins {u_sched/mc_req_id[5]}]
