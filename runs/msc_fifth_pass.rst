@@ -89,9 +89,15 @@ equiv, rtl, ir,   pass (IR 0.84%)
 bench, coverage,
 gatesim, macros,
 grid, crossings
-drc, mutants,     not finished at this record's commit
-record
+drc               FAIL: 8 layout rules (M4 bends and spacing, M5, M6, V3 to V5), at the bank's south edge
+                  near x 120 to 125 um and at (88.6, 20.9) um
+mutants           23 of 30 (bar 26), as before
+record            cell area 4,329.3 um2, setup -175.7 ps and hold -1.1 ps against the second pass's
+                  recorded 4,115.8 um2, -389.7 and -157.3 ps
 ================  ===============================================================================
+
+The run ends SIGNOFF FAIL: 20 checks pass, drc fails, and mutants, routing, lvs, slack, clocks, electrical and
+record are open (listed in ``signoff/pending``).
 
 So the stage trades the route's cleanliness for timing: hold and most setup misses are gone, and the bank now
 needs an ECO that keeps the first route's wiring where nothing changed and still finds pin access for the rest,

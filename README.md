@@ -43,8 +43,9 @@ third pass, the scheduler's and the top's from the fifth).
   The stage's fifth-pass run (94 minutes on 6 threads) left 1,217 markers after four rounds (1,933 around the kept
   wiring). The whole run of its result (fifth pass): setup -175.7 ps at SS (74 endpoints), hold -1.1 ps at FF
   (1 endpoint), 477 pins over the slew limit, port-register skew 84.4 ps, 1,197 routing violations and 96 LVS
-  shorts; equiv, rtl, IR (0.84%), bench, coverage and gatesim pass. Its drc, mutants and record checks had not
-  finished at this commit.
+  shorts, and 8 layout rules at the bank's south edge where those markers lie (drc); equiv, rtl, IR (0.84%), bench,
+  coverage and gatesim pass (SIGNOFF FAIL: 20 pass; drc fails; mutants, routing, lvs, slack, clocks, electrical
+  and record are open).
 
 The bank's whole run of the third pass judged its routed database before the ECO stage, with the sign-off files of
 commit d87b0df. The scheduler's and the top's whole runs of the fifth pass judged their routed databases with the
