@@ -207,4 +207,7 @@ is mended in the final stage (``flow/slice_scripts/pre_final_report.tcl``): the 
 passes ``--only grid`` (7 of 7, ``build/flow_top_d30/results_fix``). The IR check, run alone on that database
 (``--only ir``), then stopped on the bump array, whose sources lay on no M9 strap of the routed grid (VSS is the
 first strap at x 5 um, VDD at 20 um, and the straps end at the outermost M8 straps); ``scripts/bumps.py`` now
-follows the routed grid (86b5150), and the IR check on it had not finished at this record's commit.
+follows the routed grid (86b5150). With it the IR check ran (``--only ir``, ``build/signoff/top_ir3``): 15.7% static
+drop on VDD and 14.7% on VSS, 110 mV and 103 mV, against the top's 2%, worst at the scheduler's outline near
+(279.3, 40.2) um. The scheduler alone, with ideal supplies at its M6 pins, reads 0.71%, so the drop lies in the
+top's grid or in its joins to the scheduler's pins; where was not yet analysed.

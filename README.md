@@ -30,7 +30,7 @@ third pass, the scheduler's and the top's from the fifth).
   since the flow held the scan enable constant and never buffered it, and the top has no timing repair after its
   tree; on equiv and rtl (the partitions' scan inputs, stitched behind the top's flops, and prefetcher and
   register-file registers that the rtl check could not match by name); on grid and ir (supply pins of the clock
-  trunk's cells, since tied in the flow); on macros (the views' LEF), clocks (one port register 0.7 ps over) and
+  trunk's cells, since tied in the flow; run alone after that, IR reads 15.7%, limit 2%); on macros (the views' LEF), clocks (one port register 0.7 ps over) and
   constrained (a constant id bit). Bench, coverage, mutants, crossings, structure, sdc and exceptions pass.
   The run's drc, gatesim and record checks had not finished at this commit.
 - Scheduler (routed database of 84e6bed, before its ECO stage; fifth pass whole run): routing, drc, lvs, IR
@@ -69,7 +69,7 @@ from c0f51cc, and the top's coverage and mutant runs pass again in the fifth pas
 | Plain channels between partitions | at most 12 um | 11.8 um between the bank columns; the die's margins beside the outer banks and south of the lower banks are plain and wider (**missed** by the own check) | [second pass](runs/msc_second_pass.rst) |
 | SLVT share | at most 28% of cells | second pass: bank 8.6%, scheduler 5.9% | [second pass](runs/msc_second_pass.rst) |
 | Scan | every chain flushes | bank 4 and scheduler 4 chains; top 8 chains through the partitions, 4,336 to 6,987 flops (placed netlists, first pass) | `make check-scan-shift` |
-| Static IR drop | 3% (2% top, 1% partition) | bank 0.84% with M5 straps every 2.7 um (third pass, whole run); scheduler 0.71% VDD, 0.68% VSS (fifth pass, whole run of the routed scheduler before its ECO stage); top not yet measured: the whole run's IR check could not run (supply pins of the clock trunk's cells), and a run on the database given the supply step stopped on bump sources that lay on no M9 strap (generator mended in 86b5150) | [third pass](runs/msc_third_pass.rst), [fifth pass](runs/msc_fifth_pass.rst) |
+| Static IR drop | 3% (2% top, 1% partition) | bank 0.84% with M5 straps every 2.7 um (third pass, whole run); scheduler 0.71% VDD, 0.68% VSS (fifth pass, whole run of the routed scheduler before its ECO stage); top 15.7% VDD, 14.7% VSS, worst at the scheduler (fifth pass, `--only ir` on the routed top given the supply step, with the bump array of 86b5150; **missed**, not yet analysed) | [third pass](runs/msc_third_pass.rst), [fifth pass](runs/msc_fifth_pass.rst) |
 | Spine cuts of the plan | routable | detailed-routed (fifth pass, from the global route with 4,150 overflow at placement density 0.30): 1,610 markers after four rounds, 958 in the spine and 431 where the memory hub's buses leave it over u_bank3 (**missed**) | [fifth pass](runs/msc_fifth_pass.rst), [fourth pass](runs/msc_fourth_pass.rst) |
 
 Found in the third to fifth passes and not yet fixed:
