@@ -168,7 +168,7 @@ Top whole run
 -------------
 
 ``signoff run signoff/msc_slice.toml -D results=build/flow_top_d30/results/asap7/msc_slice/base`` (sign-off
-files of cc51d2a, 8 jobs; its routing check alone took 67 minutes) on the routed top with the partitions' views under ``build/views``
+files of cc51d2a, 8 jobs, 2 hours 17 minutes, most of it the layout rule check in 378 windows) on the routed top with the partitions' views under ``build/views``
 (routed databases before their ECO stages):
 
 ================  ===============================================================================
@@ -197,11 +197,15 @@ design, size,
 placement,
 parasitics,
 corners, power
-drc, gatesim,     not finished at this record's commit
-record
+drc               FAIL: 15 layout rules at the route's markers (M2 width, M4 and M5 bends, M4 to M6
+                  spacing, vias)
+levels            FAIL: the partitions' whole runs that it reads end SIGNOFF FAIL
+record            could not run: ``runs/signoff.csv`` has no row for the top yet
+gatesim           pass (22 of 22)
 ================  ===============================================================================
 
-The slew, hold and shift misses come from the unbuffered scan enable and from the top having no timing repair
+It ends SIGNOFF FAIL: 16 checks pass and 14 fail (power 274 mW at the bench's activity). The slew, hold and
+shift misses come from the unbuffered scan enable and from the top having no timing repair
 after its tree stage (the global route overflowed, so the flow's repair after it was left out). The grid fault
 is mended in the final stage (``flow/slice_scripts/pre_final_report.tcl``): the routed top given that step
 passes ``--only grid`` (7 of 7, ``build/flow_top_d30/results_fix``). The IR check, run alone on that database

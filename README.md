@@ -32,7 +32,8 @@ third pass, the scheduler's and the top's from the fifth).
   register-file registers that the rtl check could not match by name); on grid and ir (supply pins of the clock
   trunk's cells, since tied in the flow; run alone after that, IR reads 15.7%, limit 2%); on macros (the views' LEF), clocks (one port register 0.7 ps over) and
   constrained (a constant id bit). Bench, coverage, mutants, crossings, structure, sdc and exceptions pass.
-  The run's drc, gatesim and record checks had not finished at this commit.
+  The run also fails drc (15 rules at the route's markers), levels (the partitions' runs fail) and record (no
+  recorded row yet); gatesim passes (SIGNOFF FAIL: 16 pass, 14 fail; 274 mW).
 - Scheduler (routed database of 84e6bed, before its ECO stage; fifth pass whole run): routing, drc, lvs, IR
   (0.71%), bench, coverage and mutants pass; setup misses by 53.9 ps at 193 port captures of `mc_rsp_data`, 91
   pins exceed the slew limit and one clock pin its slew limit; hold passes. Its ECO stage, which repairs these
