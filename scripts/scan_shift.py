@@ -199,24 +199,25 @@ else:
     core_flops = clocked["clk"]
     fabric_flops = clocked["hclk"]
     print(f"scan_shift: {args.top}: {core_flops} scan flops on clk, {fabric_flops} on hclk, "
-          f"{latches['hclk']} lock-up latch on hclk")
+          f"{latches['clk']} lock-up latch on clk")
     if core_flops < chains:
         fail(f"{core_flops} scan flops on clk, fewer than {chains} chains")
-    if latches["clk"] or latches["hclk"] != (1 if fabric_flops else 0):
-        fail(f"{latches['hclk']} latches on hclk and {latches['clk']} on clk, the stitch rule puts one on hclk "
-             f"after the hclk flops")
+    if latches["hclk"] or latches["clk"] != (1 if fabric_flops else 0):
+        fail(f"{latches['clk']} latches on clk and {latches['hclk']} on hclk, the stitch rule puts one on clk "
+             f"ahead of the hclk flops")
 
     # add up each chain from the stitch rule
-    # The hclk flops lead the last chain. Their lock-up latch is transparent while hclk is low, so it adds no
-    # cycle and no inversion.
+    # The top's clk flops follow the partitions of each chain, and the hclk flops end the last chain behind a
+    # lock-up latch that is transparent while clk is low, so it adds no cycle and no inversion.
     strips = split_evenly(core_flops, chains)
     expected = []
     for chain in range(chains):
-        segments = [("top", strips[chain])]
-        if chain == chains - 1 and fabric_flops:
-            segments.insert(0, ("hclk", fabric_flops))
+        segments = []
         for instance in SLICE_ROUTES[chain]:
             segments.append((instance, partition_lengths[SLICE_PARTITIONS[instance]][chain % 4]))
+        segments.append(("top", strips[chain]))
+        if chain == chains - 1 and fabric_flops:
+            segments.append(("hclk", fabric_flops))
         expected.append(sum(length for _, length in segments))
         route = " + ".join(f"{name} {length}" for name, length in segments)
         print(f"scan_shift: chain {chain}: {route} = {expected[-1]}")

@@ -98,7 +98,10 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_SCRIPTS)/global_route.tcl
 # A third rip-up round stopped the router with an edge usage of 65,535 near the lower banks' pin edge (GRT-0229).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 2 -congestion_report_iter_step 2 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
+# The flow repairs slew, setup and hold on the global route's parasitics. Without that repair the fifth pass's top,
+# repaired for setup on placement parasitics only (33 endpoints, worst -48 ps, repaired to +0.9 ps), missed setup by
+# 218.3 ps once routed, at the memory hub's request register.
+export SKIP_INCREMENTAL_REPAIR = 0
 # The kit has no antenna rules, and on a route with overflow the antenna repair drops the routes (EST-0005 after it).
 export SKIP_ANTENNA_REPAIR = 1
 # The same after detailed routing. In the fifth pass the antenna check that follows the route ran single-threaded for

@@ -19,23 +19,19 @@ if {$::env(DESIGN_NAME) eq "msc_bank"} {
   puts "global route: clock trunks on M5 and M6"
 }
 
-# Skip the flow's repair after global routing on the bank, and give its global route more rounds.
-# The bank keeps some overflow between its inner data SRAMs, and the flow's incremental reroute after that repair,
-# which allows no overflow, ran over 20 minutes there. The bank is repaired after its clock tree only.
-# Antenna repair is left out too: the kit has no antenna rules, and on a route with overflow the repair drops the
-# routes, so that the parasitics estimate after it fails (EST-0005).
-if {$::env(DESIGN_NAME) eq "msc_bank"} {
-  set ::env(SKIP_INCREMENTAL_REPAIR) 1
-  set ::env(SKIP_ANTENNA_REPAIR) 1
+# Give the partitions' global route more rounds, and let the reroutes after the flow's repair keep the overflow that
+# the first route left. With M5 straps every 2.7 um the scheduler's first route ended with 11 overflow after five
+# rounds, and a reroute that allows none stopped the stage (GRT-0116). The detailed router clears overflow of that size.
+# The bank was once repaired after its clock tree only, since its reroute without overflow ran over 20 minutes. Its
+# routed setup then missed by 215.8 ps and hold by 85.1 ps, close to the global route's own estimate (setup -218.4 ps),
+# so the bank is now repaired on the global route's parasitics like the scheduler.
+# Antenna repair is left out on the bank: the kit has no antenna rules, and on a route with overflow the repair drops
+# the routes, so that the parasitics estimate after it fails (EST-0005).
+if {$::env(DESIGN_NAME) in {msc_bank msc_sched}} {
   set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose"
-  puts "global route: $::env(GLOBAL_ROUTE_ARGS), no repair after global routing"
-}
-
-# Let the scheduler's reroute after the flow's repair keep the overflow that its first route left.
-# With M5 straps every 2.7 um its first route ended with 11 overflow after five rounds, and the reroute after the
-# repair, which allows none, stopped the stage (GRT-0116). The detailed router clears overflow of that size.
-if {$::env(DESIGN_NAME) eq "msc_sched"} {
-  set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose"
+  if {$::env(DESIGN_NAME) eq "msc_bank"} {
+    set ::env(SKIP_ANTENNA_REPAIR) 1
+  }
   rename global_route msc_global_route
   proc global_route {args} {
     if {[lsearch -exact $args -end_incremental] >= 0} {

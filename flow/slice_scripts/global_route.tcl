@@ -19,8 +19,13 @@ puts "global route: partitions [lmap master $::slice_partition_masters {$master 
 # layer over them too. The partition views block M2 to M6, so M7, the only layer on which the top may cross a
 # partition, was closed over all five of them. Typed CORE, their obstructions block M2 to M6 exactly as drawn and M7
 # keeps its tracks between the power straps. The type is set back before anything else runs.
+# The reroutes after the flow's repairs keep the overflow that the first route left, as on the scheduler: the top's
+# first route keeps about 4,000 overflow, and a reroute that allows none stops the stage (GRT-0116).
 rename global_route slice_global_route
 proc global_route {args} {
+  if {[lsearch -exact $args -end_incremental] >= 0 && [lsearch -exact $args -allow_congestion] < 0} {
+    lappend args -allow_congestion
+  }
   foreach master $::slice_partition_masters {
     $master setType CORE
   }

@@ -2,8 +2,9 @@
 
 # The RTL runs each of the eight chains from its scan_in pin through partition chains to its scan_out pin:
 # chains 0 to 3 through u_bank0 and u_bank2, chains 4 to 7 through u_bank1, u_bank3 and u_sched. Here the top's
-# own scan flops are put in front of the first partition of each chain. The fabric clock's flops lead chain 7,
-# followed by a lock-up latch on hclk, since the chain changes clock there.
+# own scan flops are put behind the last partition of each chain, so that every partition's scan input keeps the
+# net that the RTL gives it and only the scan_out pins are rewired. The fabric clock's flops end chain 7, behind a
+# lock-up latch on clk, since the chain changes clock there.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 8
@@ -103,41 +104,53 @@ proc link_flops {flops previous_net} {
 set core_flops [lsort -integer -index 1 $core_flops]
 set flop_count [llength $core_flops]
 set first 0
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count)}]
   set strip [lrange $core_flops $first [expr {$first + $length - 1}]]
   incr first $length
 
-  # take the chain's first partition pin off the scan input
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set port_net [$scan_in getNet]
+  # take the chain's last partition pin off the scan output
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set port_net [$scan_out getNet]
   if {$port_net eq "NULL"} {
-    error "scan stitching: scan_in\[$chain\] is not connected"
+    error "scan stitching: scan_out\[$chain\] is not connected"
   }
   set partition_pins [$port_net getITerms]
-  if {[llength $partition_pins] != 1} {
-    error "scan stitching: scan_in\[$chain\] has [llength $partition_pins] loads, not one partition pin"
+  if {[llength $partition_pins] != 1 || ![[lindex $partition_pins 0] isOutputSignal]} {
+    error "scan stitching: scan_out\[$chain\] has [llength $partition_pins] cell pins, not one partition output"
   }
   set partition_pin [lindex $partition_pins 0]
   $partition_pin disconnect
-  set previous_net $port_net
+  set previous_net [odb::dbNet_create $block "scan_chain_${chain}_partitions"]
+  $partition_pin connect $previous_net
 
-  # Lead chain 7 with the fabric flops and a lock-up latch that holds their last bit through the high phase of hclk.
+  set ordered [snake $strip $band_height]
+  set previous_net [link_flops $ordered $previous_net]
+  set last_flop [lindex $ordered end 0]
+
+  # End chain 7 with the fabric flops, behind a lock-up latch that holds the last clk bit through the high phase of clk.
   if {$chain == $chain_count - 1 && [llength $fabric_flops] > 0} {
-    set previous_net [link_flops [snake $fabric_flops $band_height] $previous_net]
-    set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] scan_lockup_hclk]
-    set last_fabric [lindex [snake $fabric_flops $band_height] end 0]
-    [$latch findITerm CLK] connect [[$last_fabric findITerm CLK] getNet]
+    set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] scan_lockup_clk]
+    [$latch findITerm CLK] connect [[$last_flop findITerm CLK] getNet]
     [$latch findITerm D] connect $previous_net
-    set previous_net [odb::dbNet_create $block scan_lockup_hclk_q]
+    set previous_net [odb::dbNet_create $block scan_lockup_clk_q]
     [$latch findITerm Q] connect $previous_net
-    set box [$last_fabric getBBox]
+    set box [$last_flop getBBox]
     $latch setLocation [$box xMin] [$box yMin]
     $latch setPlacementStatus PLACED
-    puts "scan stitching: chain $chain starts with [llength $fabric_flops] hclk flops and scan_lockup_hclk"
+    set fabric_order [snake $fabric_flops $band_height]
+    set previous_net [link_flops $fabric_order $previous_net]
+    set last_flop [lindex $fabric_order end 0]
+    puts "scan stitching: chain $chain ends with scan_lockup_clk and [llength $fabric_flops] hclk flops"
   }
 
-  set previous_net [link_flops [snake $strip $band_height] $previous_net]
-  $partition_pin connect $previous_net
-  puts "scan stitching: chain $chain has [llength $strip] clk flops ahead of [[$partition_pin getInst] getName]/[[$partition_pin getMTerm] getName]"
+  # The last flop's inverted output is a functional net, so a buffer drives the scan output from it.
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous_net
+  [$buffer findITerm Y] connect $port_net
+  set box [$last_flop getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "scan stitching: chain $chain has [llength $strip] clk flops behind [[$partition_pin getInst] getName]/[[$partition_pin getMTerm] getName]"
 }
