@@ -26,6 +26,8 @@ export VERILOG_FILES = $(SLICE_ROOT)/rtl/common/msc_pkg.sv \
   $(filter-out %/msc_pkg.sv,$(sort $(wildcard $(SLICE_ROOT)/rtl/common/*.sv))) \
   $(SLICE_TOP_RTL)
 export SYNTH_HDL_FRONTEND = slang
+# Register arrays become one register per entry before synthesis (synth_canonicalize.tcl).
+export SYNTH_CANONICALIZE_TCL = $(SLICE_SCRIPTS)/synth_canonicalize.tcl
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export CORNER = WC
