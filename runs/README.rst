@@ -253,3 +253,30 @@ overflowed tiles where no global route was run.
      - 4,150
      - 1,610
      - 2 h 39 min on 10 threads, peak 29.7 GB
+   * - `top A, scan behind the partitions <msc_sixth_pass.rst>`_
+     - top, 7049191, repair after the tree and after global route
+     - global route with repair
+     - -19.1
+     - not read
+     - -3.8
+     - 2,670
+     - n.a.
+     - 53,901 cells
+   * - `top B, register arrays per entry <msc_sixth_pass.rst>`_
+     - top, 53d47d2
+     - global route with repair
+     - -52.3
+     - -131.8
+     - +14.2
+     - 4,263
+     - n.a.
+     - setup at ``u_bank1`` ``scan_in[0]``
+   * - `bank, repair after global route <msc_sixth_pass.rst>`_
+     - ``msc_bank``, rebuilt from synthesis
+     - global route with repair
+     - -6.2
+     - not read
+     - repaired at 1,050 endpoints
+     - 5,386
+     - not finished
+     - detailed route not finished
