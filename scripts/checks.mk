@@ -77,7 +77,8 @@ check-xcheck:
 	FLOW_HOME=$(CHECK_FLOW_HOME) scripts/xcheck.sh
 
 # scan shift on each level's newest netlist, written from its database
-# The slice run takes the partitions' netlists too, since its chains pass through every partition instance.
+# The slice run takes the partitions' netlists too, since its chains pass through every partition instance. The
+# scan input cones, which the functional mode's false path from scan_in rests on, are checked on the same netlists.
 check-scan-shift:
 	@mkdir -p $(CHECKS)
 	@status=0; \
@@ -92,6 +93,9 @@ check-scan-shift:
 	  FLOW_HOME=$(CHECK_FLOW_HOME) python3 scripts/scan_shift.py --netlist $(CHECKS)/$${name}_scan.v --top $$name \
 	    $$partitions --work $(CHECKS)/scan_$$name || status=1; \
 	done; \
+	MSC_TOP_NETLIST=$(CHECKS)/msc_slice_scan.v MSC_BANK_NETLIST=$(CHECKS)/msc_bank_scan.v \
+	  MSC_SCHED_NETLIST=$(CHECKS)/msc_sched_scan.v FLOW_HOME=$(CHECK_FLOW_HOME) \
+	  sta -no_splash -exit scripts/scan_in_cone.tcl || status=1; \
 	exit $$status
 
 # Each check must fail on its case in tests/cases; a case that passes fails this target.
@@ -120,4 +124,7 @@ check-cases:
 	    --netlist $(CHECKS)/msc_slice_case.v --top msc_slice --bank $(CHECKS)/msc_bank_scan.v \
 	    --sched $(CHECKS)/msc_sched_scan.v --work $(CHECKS)/scan_slice_case; \
 	else echo "check-cases: FAIL no slice netlist from $(CHECK_TOP_ODB)"; status=1; fi; \
+	expect_fail scan_in_cone env MSC_CONE_PORTS=lk_req_valid MSC_TOP_NETLIST=$(CHECKS)/msc_slice_case.v \
+	  MSC_BANK_NETLIST=$(CHECKS)/msc_bank_scan.v MSC_SCHED_NETLIST=$(CHECKS)/msc_sched_scan.v \
+	  FLOW_HOME=$(CHECK_FLOW_HOME) sta -no_splash -exit scripts/scan_in_cone.tcl; \
 	exit $$status

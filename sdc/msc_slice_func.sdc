@@ -22,3 +22,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 source sdc/msc_slice_interfaces.sdc
+
+# scan inputs in the functional mode
+# A scan input reaches only SI pins of scan flops, through buffers and the partitions' chains, and an SI pin is
+# captured only while scan_en is 1, which this mode never sets. The partitions' timing views keep the setup arcs of
+# their scan inputs in every mode, and the scan flop's unconditional SI arcs ignore scan_en, so the setup check from
+# these ports is dropped here. Hold stays, and the shift mode times both. scripts/scan_in_cone.tcl checks the
+# structure on the flat netlists.
+set_false_path -setup -from [get_ports scan_in*]

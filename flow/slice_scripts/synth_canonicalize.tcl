@@ -8,3 +8,11 @@ yosys proc
 memory_collect
 memory_map
 opt_clean
+
+# Keep the partition resets apart
+# The reset block registers the core reset once for each partition. Their inputs are equal, so synthesis would merge
+# the five flops into one, and the check against the RTL then misses four of them. Split into single bits and kept,
+# they stay one flop per partition.
+simplemap {msc_top_reset*/t:$dff}
+setattr -set keep 1 {msc_top_reset*/t:$_DFF_P_}
+yosys select -assert-min 5 {msc_top_reset*/a:keep}
