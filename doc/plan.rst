@@ -723,11 +723,19 @@ Power plan
 
 M8 and M9 carry the top's grid, fed from the bump array. The array is not part of the layout. It is given
 to sign-off as the grid's power sources, in the ``[power]`` table of ``signoff/msc_slice.toml``, which
-``scripts/bumps.py`` writes from the die size (run it again whenever the die changes). Each rail has a 16 um
-bump every 60 um across and 50 um up, centred on one of its own M9 straps (1.6 um wide every 30 um, VDD from
-x 5 um, VSS 15 um east of it), with the VDD and VSS bumps offset by 45 um. A bump is fed at three points 8 um
-apart along its strap, since one point alone overstates the drop under the pad. The die of 509.544 x 363.96
-um takes 63 VDD and 56 VSS bumps, the first row centred 25 um in from the south edge.
+``scripts/bumps.py`` writes from the die size (run it again whenever the die changes). The M8 and M9 straps are
+2.0 um wide at a 6 um pitch, VSS centred at x 2 um and VDD at 5 um, so each layer is two-thirds metal. The M7
+straps are 0.16 um pairs every 10.08 um, which block 16 of every 315 M7 tracks and give each cell rail a via
+stack every 10 um. Each rail has a 16 um bump every 60 um across, in rows 50 um apart centred on the die, with
+the VSS bumps 27 um east of the VDD bumps. A bump is fed at three points 8 um apart along its strap, since one
+point alone overstates the drop under the pad. The die of 509.544 x 363.96 um takes seven rows (y 32 to 332 um)
+of 9 VDD and 8 VSS bumps, 63 and 56 in all.
+
+The grid of the fifth pass (M8 and M9 straps 1.6 um wide every 30 um, bumps from 25 um to 275 um up) read 15.7%
+of static drop. With the partitions' current spread along their supply pins it read 8.66%, so the straps, not
+the bumps alone, were too weak. Note that sign-off's IR check feeds each partition's whole current into one node
+at the centre of its supply pins, which adds about 49 mV under the scheduler against the same current spread
+along the pins (sixth pass).
 Each partition has its own grid up to M6 (M1 and M2 rails, M5 and M6 straps) with supply pins on M6, and the
 top joins them through M7. The top's own cell areas have the same lower grid. No supply wire enters the
 keep-out below M7.

@@ -13,10 +13,13 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # Upper straps over the whole die
-# M7 pairs repeat every 20.16 um (315 tracks), so that the top's signals keep 95% of M7 over the partitions.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 9.536 -pitch 20.16 -offset 5.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 13.4 -pitch 30.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 13.4 -pitch 30.0 -offset 5.0
+# Thin M7 pairs every 10.08 um keep 95% of M7's tracks for the top's signals over the partitions and still give each
+# standard cell rail a via stack every 10 um. M8 and M9 carry no signals, so they are two-thirds metal: with 1.6 um
+# straps every 30 um the grid between the bumps read over 8% of drop with the current spread along the partitions'
+# supply pins.
+add_pdn_stripe -grid top -layer M7 -width 0.16 -spacing 4.88 -pitch 10.08 -offset 5.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 
 # Vias
 # The default V8 array breaks the GDS wires, so it gets a wider cut pitch.
