@@ -675,48 +675,80 @@ The trunk is built by ``flow/slice_scripts/clock_trunk.tcl`` before the flow's t
 only the leaf levels under each tap.
 
 Every core-domain register is balanced to 500 ps at SS on average. Each partition pin therefore gets 500 ps
-less the partition's own insertion (its mean register arrival from the pin), and the top's register groups
-are padded to 500 ps at their mean. Where the trunk cannot reach a bank pin within its budget, every target
-moves later by the same amount. Every sink must stay at or below 595 ps, and flat timing with extracted
-parasitics must show each figure within 25 ps. The figures below are measured at SS on the tree-stage
-databases of the third pass with the flow's placement parasitics, and are *estimates*.
+less the partition's own insertion, and the top's register groups are padded to 500 ps at their mean. The
+partition's insertion is the mean of the shortest and longest clock tree paths in its slow timing view, because
+the top is timed on those views, and ``flow/slice_scripts/clock_trunk.tcl`` reads it from the view when it
+builds the trunk. Where the trunk cannot reach a bank pin within its budget, every target moves later by the same
+amount. Every sink must stay at or below 595 ps, and flat timing with extracted parasitics must show each figure
+within 25 ps (``scripts/flat_timing.tcl`` reads this table). The partition parts below come from the views of
+the partitions after their tree stages (seventh pass, placement parasitics), so they are *estimates* and move
+when the routed partitions deliver their views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 16 12 24
+   :widths: 40 14 16 12 18
 
    * - Group
      - Top part (ps)
      - Partition part (ps)
      - Total (ps)
-     - Measured, third pass (ps)
-   * - ``u_bank0`` to ``u_bank3`` registers
-     - 264
-     - 236
+     - View's tree paths (ps)
+   * - ``u_bank0`` to ``u_bank3`` flops
+     - 346
+     - 154
      - 500
-     - pins 261 to 267; registers 236 to 260 from the pin by gate group
-   * - ``u_sched`` registers
-     - 188
-     - 312
+     - 124 to 184
+   * - ``u_bank0`` to ``u_bank3`` data SRAM clock pins (16)
+     - 346
+     - 154
      - 500
-     - pin 194; registers 312 from the pin on average
-   * - top register groups (link hub, memory hub, south-west, south-east)
+     - on the flops' tree
+   * - ``u_bank0`` to ``u_bank3`` tag SRAM clock pins (16)
+     - 346
+     - 154
+     - 500
+     - on the flops' tree
+   * - ``u_sched`` flops
+     - 290
+     - 210
+     - 500
+     - 181 to 239
+   * - ``u_sched`` write-buffer SRAM clock pins (8)
+     - 290
+     - 210
+     - 500
+     - on the flops' tree
+   * - top link hub (intake, prefetcher, return network)
      - 500
      - n/a
      - 500
-     - group means 497 to 524, single registers 276 to 578
+     -
+   * - top memory hub
+     - 500
+     - n/a
+     - 500
+     -
+   * - top controller-port registers
+     - 500
+     - n/a
+     - 500
+     -
+   * - top registers, counters and reset (AHB-Lite side on ``clk``)
+     - 500
+     - n/a
+     - 500
+     -
    * - ``hclk`` tree (own domain)
      - 300
      - n/a
      - 300
-     - 40 to 88
+     -
 
-The partition parts are the flow's own figures from each partition's tree stage
-(``flow/msc_slice/config.mk`` carries them as ``SLICE_BANK_INSERTION`` and ``SLICE_SCHED_INSERTION``). The
-timing views written from those databases give the scheduler's tree as 181 to 239 ps, well below the flow's
-312 ps, and the difference is not yet explained. The insertion limit is met on these estimates, but the skew
-limit across the core domain is not: the top's own registers spread over 302 ps, because single registers
-under a tap's leaf trees stay far from the group's mean.
+Until the seventh pass the trunk was balanced to the partitions' own tree stages (bank 236 ps, scheduler 312 ps,
+third pass), which lie 82 and 102 ps above their views. The top then began its hold repair after the tree with
+14,303 endpoints below zero (worst -228 ps, from the scheduler's write data into the controller port). In the
+third pass's tree stage, the top's own registers spread over 302 ps, because single registers under a tap's leaf
+trees stay far from the group's mean, so the skew limit across the core domain was not met.
 
 Power plan
 ==========

@@ -231,6 +231,7 @@ namespace eval flat {
     }
     set budget {}
     dict for {group pattern} $rows {
+      set pattern [string map [list .* {[^\n]*}] $pattern]
       set row "\\* - \[^\\n\]*${pattern}\[^\\n\]*\\n\\s+- (\[0-9\]+|n/a)\\n\\s+- (\[0-9\]+|n/a)\\n\\s+- (\[0-9\]+)"
       if {![regexp $row $text -> top_part partition_part total]} {
         stop "latency budget row for $group not found in $plan"

@@ -85,10 +85,6 @@ export PRE_CTS_TCL = $(SLICE_SCRIPTS)/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_SCRIPTS)/post_cts.tcl
-# Mean register arrival inside each partition, from its clock pin, at SS after the partition's tree stage (third pass).
-# The trunk brings each partition pin to the top's register target less this figure.
-export SLICE_BANK_INSERTION = 236
-export SLICE_SCHED_INSERTION = 312
 export HOLD_SLACK_MARGIN = 20
 
 # Routing

@@ -370,9 +370,36 @@ update_clock_parasitics
 # less the partition's own insertion. Where the trunk cannot reach the banks within their budget, every target of the
 # core domain moves by the same offset, which keeps the budget's skew.
 # Delay cells go in front of the pin's driver, so that a strong cell and not a delay cell drives the pin.
+# Each partition's insertion is the mean of the shortest and longest clock tree paths in its slow timing view, since
+# the top is timed on those views. The partitions' own tree stages gave 236 and 312 ps (third pass), 82 and 102 ps
+# more than their views. Balanced to those, the top began its hold repair at 14,303 endpoints and -228 ps (seventh
+# pass).
+proc view_insertion {library} {
+  set stream [open $library]
+  set text [read $stream]
+  close $stream
+  set start [string first {pin("clk")} $text]
+  if {$start < 0} {
+    error "clock trunk: no clk pin in $library"
+  }
+  set paths {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind;" $text $start]
+    set values [string first {values("} $text $at]
+    if {$at < 0 || $values < 0 || ![scan [string range $text [expr {$values + 8}] [expr {$values + 30}]] %f value]} {
+      error "clock trunk: no $kind on clk in $library"
+    }
+    lappend paths $value
+  }
+  return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+}
+set bank_insertion [view_insertion $::env(BANK_VIEWS)/msc_bank_slow.lib]
+set scheduler_insertion [view_insertion $::env(SCHED_VIEWS)/msc_sched_slow.lib]
+puts [format "Clock trunk: insertion from the slow views, bank %.1f ps, scheduler %.1f ps" \
+  $bank_insertion $scheduler_insertion]
 set ::register_budget 500.0
-set bank_budget [expr {$::register_budget - $::env(SLICE_BANK_INSERTION)}]
-set scheduler_budget [expr {$::register_budget - $::env(SLICE_SCHED_INSERTION)}]
+set bank_budget [expr {$::register_budget - $bank_insertion}]
+set scheduler_budget [expr {$::register_budget - $scheduler_insertion}]
 set latest_bank [latest_bank_arrival $bank_pins]
 set ::clock_budget_offset [expr {max(0.0, $latest_bank - $bank_budget)}]
 if {$::clock_budget_offset > 0} {
