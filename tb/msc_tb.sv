@@ -1406,7 +1406,7 @@ module msc_tb;
   // Fill an empty set with four dirty lines, use some of them again, then write a fifth line. The victim's
   // writeback names the evicted line, which must not be one of the two lines used last: a three-bit pseudo-LRU
   // tree always points away from the latest use, and within the other pair away from the later use there.
-  task automatic victim_order(int bank, int set, int uses, int order[4]);
+  task automatic victim_order(int bank, int set, int uses, int order[4], int tag_base);
     line_t lines[4];
     line_t recent[2];
     line_t incoming;
@@ -1414,7 +1414,7 @@ module msc_tb;
     int count;
 
     for (int k = 0; k < 4; k++) begin
-      lines[k] = make_line(22'h5200 + 8 * set + k, set, bank);
+      lines[k] = make_line(tag_base + 8 * set + k, set, bank);
       write_line(lines[k], ST_MISS);
       drain("victim order set-up", 2000);
     end
@@ -1428,7 +1428,7 @@ module msc_tb;
         recent[1] = lines[order[i]];
       end
     end
-    incoming = make_line(22'h5200 + 8 * set + 4, set, bank);
+    incoming = make_line(tag_base + 8 * set + 4, set, bank);
     write_line(incoming, ST_MISS);
     drain("victim order eviction", 2000);
     settle(20);
@@ -1611,17 +1611,17 @@ module msc_tb;
     $display("ordering: victim choice after known uses");
     reg_write(REG_CTRL, 32'h0);
     for (int bank = 0; bank < 4; bank++) begin
-      victim_order(bank, 54, 0, '{0, 0, 0, 0});
-      victim_order(bank, 55, 1, '{0, 0, 0, 0});
-      victim_order(bank, 56, 2, '{1, 3, 0, 0});
-      victim_order(bank, 57, 4, '{2, 0, 3, 1});
+      victim_order(bank, 54, 0, '{0, 0, 0, 0}, 'h5200);
+      victim_order(bank, 55, 1, '{0, 0, 0, 0}, 'h5200);
+      victim_order(bank, 56, 2, '{1, 3, 0, 0}, 'h5200);
+      victim_order(bank, 57, 4, '{2, 0, 3, 1}, 'h5200);
     end
 
-    // every other set of bank 0 once, with the first line used last
+    // Use the first line last in every set of bank 0. Sets 54 to 57 take other tags, because the controller
+    // model has already counted writebacks of the lines used there above.
+    $display("ordering: first line used last in every set of bank 0");
     for (int set = 0; set < 64; set++) begin
-      if (set < 54 || set > 57) begin
-        victim_order(0, set, 1, '{0, 0, 0, 0});
-      end
+      victim_order(0, set, 1, '{0, 0, 0, 0}, (set >= 54 && set <= 57) ? 'h5600 : 'h5200);
     end
     prefetched_ways();
     reg_write(REG_CTRL, CTRL_RESET);
