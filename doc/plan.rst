@@ -680,9 +680,10 @@ partition's insertion is the mean of the shortest and longest clock tree paths i
 the top is timed on those views, and ``flow/slice_scripts/clock_trunk.tcl`` reads it from the view when it
 builds the trunk. Where the trunk cannot reach a bank pin within its budget, every target moves later by the same
 amount. Every sink must stay at or below 595 ps, and flat timing with extracted parasitics must show each figure
-within 25 ps (``scripts/flat_timing.tcl`` reads this table). The partition parts below come from the views of
-the partitions after their tree stages (seventh pass, placement parasitics), so they are *estimates* and move
-when the routed partitions deliver their views.
+within 25 ps (``scripts/flat_timing.tcl`` reads this table). The figures below are those of the seventh pass's
+top run D, on the views of the partitions after their tree stages (placement parasitics), so they are
+*estimates* and move when the routed partitions deliver their views. The bank pins could not arrive before
+269 ps, 39 ps after their budget of 230 ps, so every target moved 39 ps later, to 539 ps.
 
 .. list-table::
    :header-rows: 1
@@ -694,49 +695,49 @@ when the routed partitions deliver their views.
      - Total (ps)
      - View's tree paths (ps)
    * - ``u_bank0`` to ``u_bank3`` flops
-     - 346
-     - 154
-     - 500
-     - 124 to 184
+     - 269
+     - 270
+     - 539
+     - 190 to 350
    * - ``u_bank0`` to ``u_bank3`` data SRAM clock pins (16)
-     - 346
-     - 154
-     - 500
+     - 269
+     - 270
+     - 539
      - on the flops' tree
    * - ``u_bank0`` to ``u_bank3`` tag SRAM clock pins (16)
-     - 346
-     - 154
-     - 500
+     - 269
+     - 270
+     - 539
      - on the flops' tree
    * - ``u_sched`` flops
-     - 290
-     - 210
-     - 500
-     - 181 to 239
+     - 145
+     - 395
+     - 540
+     - 316 to 473
    * - ``u_sched`` write-buffer SRAM clock pins (8)
-     - 290
-     - 210
-     - 500
+     - 145
+     - 395
+     - 540
      - on the flops' tree
    * - top link hub (intake, prefetcher, return network)
-     - 500
+     - 539
      - n/a
-     - 500
+     - 539
      -
    * - top memory hub
-     - 500
+     - 539
      - n/a
-     - 500
+     - 539
      -
    * - top controller-port registers
-     - 500
+     - 539
      - n/a
-     - 500
+     - 539
      -
    * - top registers, counters and reset (AHB-Lite side on ``clk``)
-     - 500
+     - 539
      - n/a
-     - 500
+     - 539
      -
    * - ``hclk`` tree (own domain)
      - 300
@@ -745,10 +746,10 @@ when the routed partitions deliver their views.
      -
 
 Until the seventh pass the trunk was balanced to the partitions' own tree stages (bank 236 ps, scheduler 312 ps,
-third pass), which lie 82 and 102 ps above their views. The top then began its hold repair after the tree with
-14,303 endpoints below zero (worst -228 ps, from the scheduler's write data into the controller port). In the
-third pass's tree stage, the top's own registers spread over 302 ps, because single registers under a tap's leaf
-trees stay far from the group's mean, so the skew limit across the core domain was not met.
+third pass), and the views read the partitions' clocks as ideal. Each partition's registers spread over about
+160 ps below its pin, so its latest registers arrive near 619 ps, over the 595 ps limit, and the skew limit across
+the core domain is not met. In the third pass's tree stage, the top's own registers also spread over 302 ps,
+because single registers under a tap's leaf trees stay far from the group's mean.
 
 Power plan
 ==========

@@ -371,9 +371,8 @@ update_clock_parasitics
 # core domain moves by the same offset, which keeps the budget's skew.
 # Delay cells go in front of the pin's driver, so that a strong cell and not a delay cell drives the pin.
 # Each partition's insertion is the mean of the shortest and longest clock tree paths in its slow timing view, since
-# the top is timed on those views. The partitions' own tree stages gave 236 and 312 ps (third pass), 82 and 102 ps
-# more than their views. Balanced to those, the top began its hold repair at 14,303 endpoints and -228 ps (seventh
-# pass).
+# the top is timed on those views. The partitions' own tree stages gave 236 and 312 ps (third pass), against 270 and
+# 395 ps in the views of the seventh pass.
 proc view_insertion {library} {
   set stream [open $library]
   set text [read $stream]

@@ -40,6 +40,12 @@ set filtered_sdc $view_dir/${name}_${role}_views.sdc
 set sdc_file [open $filtered_sdc w]
 puts $sdc_file [join $filtered "\n"]
 close $sdc_file
+
+# Read them with the tree built, so that the clock is propagated and every arc counts the partition's own tree.
+# Read before the tree, the clock stayed ideal: the scheduler's fast view gave 60 ps from clk to a registered output
+# whose register sits 113 ps or more down the tree, and the top repaired hold on 14,158 endpoints against those
+# arcs (seventh pass).
+set ::clock_tree_built 1
 read_sdc $filtered_sdc
 
 # Estimate wires from the placement
