@@ -1,0 +1,102 @@
+Seventh pass
+============
+
+Every level was built again from synthesis in this pass, because the build folder of the sixth pass was gone.
+The partitions ran with ``NUM_CORES=4`` (``make bank-route``, ``make sched-route``), and the top ran on 8 threads
+on views of the partitions after their tree stages. Timing is at SS with 5% OCV unless a corner is named, and
+rests on the typical-only SRAM views, so each figure is an *estimate*.
+
+Scheduler
+---------
+
+The scheduler's rebuild reproduced the fifth pass exactly. Its global route had no overflow, and the repair on
+the route's parasitics took setup from -45.1 ps to +0.02 ps (67 endpoints) and hold from -26.7 ps to +8.0 ps
+(1,215 endpoints, 36 buffers). The detailed route ended clean after six rounds (67 minutes on 4 threads, peak
+19.9 GB). The whole run (``signoff run signoff/msc_sched.toml -D results=build/msc_sched/results/asap7/msc_sched/base``,
+4 jobs) ends SIGNOFF OPEN: 24 checks pass, and slack, clocks, electrical and record are open. Every figure
+equals the fifth pass's to the last digit: setup -53.9 ps at 193 ``mc_rsp_data`` captures, 91 pins over the
+slew limit at SS, one intake clock pin at 71.2 ps of slew at TT, 7,893.7 um2 of cells and 559,098 um of wire.
+IR drop is 0.71% on VDD and 0.68% on VSS. The ECO stage, which repairs these misses, was not run in this pass.
+
+Bank
+----
+
+The bank is now repaired on its global route's parasitics. The route ended with 5,386 overflow after 15 rounds
+(M4 2,829, M2 1,262, M6 1,242). The repair took setup from -140.0 ps to -6.2 ps (346 endpoints, at ``rsp_data[420]``)
+and hold from -99.8 ps to -13.0 ps (1,050 endpoints). The hold repair stalled for over 400 iterations at -86.2 ps on
+the scan input of one response queue entry (``u_response.g_queue[1].entry_data[262]``), so it inserted few
+buffers at the worst paths.
+
+The detailed route did not converge like the scheduler's:
+
+===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Round            0       1       2       3       4       5       6       7       8       9       10
+Markers          26,906  10,197  9,494   5,818   5,007   4,708   4,562   4,495   4,372   4,044   3,348
+===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+Top run C
+---------
+
+Run C took the files of 6ae8c56 and 95ca786: the reset block's five flops kept apart in synthesis, the setup
+check from ``scan_in`` dropped in the functional mode, and the new power grid. Synthesis kept the five flops
+(``bank_rst_n[0]`` to ``[3]`` and ``sched_rst_n``).
+
+The scan input cones were checked on the placed netlists of the three levels (``scripts/scan_in_cone.tcl``, about
+10 s). Each of the eight ``scan_in`` ports reaches exactly one SI pin, through no cell but buffers, and every SE
+pin that ``scan_en`` reaches is driven through buffers only (45,273 endpoints). With ``lk_req_valid`` given as the
+port the check fails, on 52 D pins and 194 logic cells.
+
+The tree stage first began its hold repair at 14,303 endpoints and -228 ps, mostly the scheduler's write data into
+the controller port. The trunk had balanced the partition pins to the partitions' own tree stages of the third
+pass (bank 236 ps, scheduler 312 ps), while the views said less. ``flow/slice_scripts/clock_trunk.tcl`` now reads
+each partition's insertion from its slow view, and the stage started again from placement. The repair then began
+at 14,158 endpoints and -137 ps, and ended at -98.4 ps after 6,565 hold buffers (+1.4% of area), at the limit of
+20% buffers.
+
+The global route then overflowed 29,825 (M2 12,069, M6 11,422, M4 6,280), against 4,263 in the sixth pass's run B.
+Runs of the global router alone on the run's databases, with the flow's settings (two rip-up rounds), separate
+the causes:
+
+=================================================  ==========  ======  ======  ======
+Database                                           Overflow    M2      M4      M6
+=================================================  ==========  ======  ======  ======
+placement, grid of the sixth pass                  15,141      6,986   3,526   4,468
+placement, this pass's grid                        16,037      6,915   4,126   4,965
+after the tree stage                               29,196      12,083  6,487   10,578
+after the tree stage, 13,521 hold cells removed    21,318      9,200   5,200   6,899
+=================================================  ==========  ======  ======  ======
+
+The new grid adds 6%. The tree stage's hold cells add about 8,000 and the leaf trees about 5,000. Most of the
+hold repair was not real, as the next section shows, and run C was stopped in its repair after the route.
+
+Partition views after the tree stage
+------------------------------------
+
+The top reads views of the partitions written by ``flow/slice_scripts/partition_views.tcl``. That script read the
+constraints without ``::clock_tree_built``, so the partitions' clock stayed ideal and no arc counted the
+partition's own tree. In the scheduler's fast view, ``mc_req_wdata[190]`` left 60 ps after ``clk``, although its
+port register (``u_mc_port.req_wdata[190]``, on the write-data clock gate) sits 113 ps or more down the tree. The
+top then saw every partition output about one tree early, which is the hold repair of run C. The routed views
+(``flow/scripts/views.tcl``) set the flag and were not affected.
+
+With the flag set, the views give:
+
+=============  ===========================  ===========================  ===========================
+View           Tree paths before (ps)       Tree paths now (ps)          ``mc_req_wdata[190]`` or
+                                                                         ``rsp_data`` arc now (ps)
+=============  ===========================  ===========================  ===========================
+bank, SS       124 to 184                   190 to 350                   395 (``rsp_data``)
+bank, FF       77 to 113                    128 to 286                   245
+scheduler, SS  181 to 239                   316 to 473                   487
+scheduler, FF  114 to 152                   226 to 379                   320
+=============  ===========================  ===========================  ===========================
+
+The trunk now aims the partition pins at 500 ps less 270 ps (bank) and 395 ps (scheduler). The bank pins cannot
+arrive before 269 ps, so every target moves 39.4 ps later: bank pins at 269 to 276 ps, the scheduler's at
+146.7 ps, the top's register groups at 535 to 551 ps on average. The spreads inside the partitions' trees (160 ps
+in the bank, 157 ps in the scheduler) then put their latest registers near 619 ps, over the 595 ps limit.
+
+Top run D
+---------
+
+Run D is run C with the corrected views, built again from synthesis.

@@ -15,83 +15,65 @@ review of the plan in [doc/design_review.rst](doc/design_review.rst), and the re
 
 ## Status
 
-The design is **not signed off**. The third pass rebuilt every level from synthesis
-([runs/msc_third_pass.rst](runs/msc_third_pass.rst)); the fourth and fifth passes
-([runs/msc_fourth_pass.rst](runs/msc_fourth_pass.rst), [runs/msc_fifth_pass.rst](runs/msc_fifth_pass.rst)) ran
-on the same builds. Every level now has a routed database, a GDS and a whole `signoff run` (the bank's from the
-third pass, the scheduler's and the top's from the fifth).
+The design is **not signed off**. The seventh pass ([runs/msc_seventh_pass.rst](runs/msc_seventh_pass.rst)) built
+every level again from synthesis with the files of this pass's commits, since the sixth pass's builds
+([runs/msc_sixth_pass.rst](runs/msc_sixth_pass.rst)) were lost. The earlier whole runs of the bank (third and fifth
+passes) and of the top (fifth pass) judged databases that no longer exist, and their figures stay in the table
+only where this pass has none.
 
-- Top (fifth pass: the fourth pass's placement at density 0.30, routed, filled and streamed with the flow files
-  of 0d8e20a, the final database then given the name step of 414b922): detailed-routed for the first time, with
-  1,610 router markers left after four rounds (958 in the spine, 431 at u_bank3's north-west corner). It was
-  placed and routed on the third pass's views of the placed partitions and streamed with the routed partitions'
-  GDS (before their ECO stages). Its whole run FAILS on routing (1,612 violations) and lvs (109
-  shorts) from those markers; on electrical and slack (setup -218.3 ps, hold -126.5 ps on scan shift paths),
-  since the flow held the scan enable constant and never buffered it, and the top has no timing repair after its
-  tree; on equiv and rtl (the partitions' scan inputs, stitched behind the top's flops, and prefetcher and
-  register-file registers that the rtl check could not match by name); on grid and ir (supply pins of the clock
-  trunk's cells, since tied in the flow; run alone after that, IR reads 15.7%, limit 2%); on macros (the views' LEF), clocks (one port register 0.7 ps over) and
-  constrained (a constant id bit). Bench, coverage, mutants, crossings, structure, sdc and exceptions pass.
-  The run also fails drc (15 rules at the route's markers), levels (the partitions' runs fail) and record (no
-  recorded row yet); gatesim passes (SIGNOFF FAIL: 16 pass, 14 fail; 274 mW).
-- Scheduler (routed database of 84e6bed, before its ECO stage; fifth pass whole run): routing, drc, lvs, IR
-  (0.71%), bench, coverage and mutants pass; setup misses by 53.9 ps at 193 port captures of `mc_rsp_data`, 91
-  pins exceed the slew limit and one clock pin its slew limit; hold passes. Its ECO stage, which repairs these
-  before routing, has no finished route yet.
-- Bank (routed database of 50681c7): its whole run of the third pass FAILS on routing (14 markers at data SRAM 1),
-  lvs, slack (setup -215.8 ps, hold -85.1 ps), clocks, electrical and the record. The ECO stage now routes every
-  net again (`ECO_ROUTE_FRESH`), since its route around the kept wiring stalled near 1,000 markers.
-  The stage's fifth-pass run (94 minutes on 6 threads) left 1,217 markers after four rounds (1,933 around the kept
-  wiring). The whole run of its result (fifth pass): setup -175.7 ps at SS (74 endpoints), hold -1.1 ps at FF
-  (1 endpoint), 477 pins over the slew limit, port-register skew 84.4 ps, 1,197 routing violations and 96 LVS
-  shorts, and 8 layout rules at the bank's south edge where those markers lie (drc); equiv, rtl, IR (0.84%), bench,
-  coverage and gatesim pass (SIGNOFF FAIL: 20 pass; drc fails; mutants, routing, lvs, slack, clocks, electrical
-  and record are open).
+- Top (seventh pass, run D, files of f627d4e): synthesized, placed, given its tree and routed globally on views
+  of the partitions after their trees. Those views had read the partitions' clocks as ideal, so that every
+  partition output looked one tree early; with that corrected, the global route's overflow fell from 29,825 (run C)
+  to 2,489, and the repair after it met setup (+0.8 ps, from -235.4 ps at 198 endpoints). The top has not been
+  detailed-routed in this pass, so it has no GDS and no whole run; the fifth pass's routed top failed its whole run
+  on fourteen checks (SIGNOFF FAIL). Its scan order now keeps the RTL's partition inputs, the reset block's five
+  flops survive synthesis, the setup check from `scan_in` is dropped in the functional mode with a check of the
+  scan input cones, and the power grid and bumps are new (not yet measured).
+- Scheduler (seventh pass, rebuilt and routed clean; whole run with the sign-off files of c1eb31f): SIGNOFF OPEN,
+  24 checks pass; setup misses by 53.9 ps at 193 port captures of `mc_rsp_data`, 91 pins exceed the slew limit
+  and one clock pin its slew limit, and the record differs. The rebuild gave the fifth pass's figures to the last
+  digit. Its ECO stage, which repairs these, was not run in this pass.
+- Bank (seventh pass, rebuilt and repaired after its global route): the global route overflowed 5,386, and the
+  detailed route did not converge (2,658 markers after its twelfth round). The fifth pass's whole run of the bank
+  after its ECO stage failed routing, lvs, slack (-175.7 ps), clocks, electrical, drc and record.
 
-The bank's whole run of the third pass judged its routed database before the ECO stage, with the sign-off files of
-commit d87b0df. The scheduler's and the top's whole runs of the fifth pass judged their routed databases with the
-sign-off files of this pass's commits (scheduler: 0c9d7cb; top: cc51d2a). The table keeps earlier passes'
-figures where this pass has none. Timing figures rest on the typical-only SRAM views and, unless a run says otherwise, on placement or global-route parasitics:
-they are estimates. Every open item is listed in [signoff/pending](signoff/pending). The mutant figures come
-from c0f51cc, and the top's coverage and mutant runs pass again in the fifth pass's whole run.
+Timing figures rest on the typical-only SRAM views and, unless a run says otherwise, on placement or
+global-route parasitics: they are estimates. Every open item is listed in [signoff/pending](signoff/pending).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Hit throughput, hits spread across banks | at least 57.6 GB/s | 57.61 GB/s (fd13cef) | bench `+test=workload` under `signoff run --only design,bench` |
 | Read-hit latency, farthest bank | at most 10 cycles | 8 cycles (fd13cef) | bench `+test=workload` |
 | Coverage, lines and branches | at least 90% | 100% at every level; top again at fd13cef | `signoff run --only coverage` |
-| Mutants caught | 26 of 30 and 14 of 20 | top 30 and 18; scheduler 27 and 19; bank 23 and 19 (**missed**, the seven survivors change nothing at the slice's ports) | `signoff run --only mutants` |
-| Core clock 900 MHz at SS, setup | slack at least 0 | fifth pass whole runs of routed databases: top -218.3 ps (392 endpoints, no repair at the top, **missed**); scheduler -53.9 ps before its ECO stage (193 port captures, **missed**); bank -175.7 ps after its ECO stage with every net routed again (74 endpoints, **missed**; -215.8 ps and 592 endpoints before it, third pass) | [fifth pass](runs/msc_fifth_pass.rst), [third pass](runs/msc_third_pass.rst) |
-| Hold at SS and FF | slack at least 0 | fifth pass whole runs: top -126.5 ps at SS and -115.2 ps at FF (2,002 and 3,597 endpoints on scan shift paths, no hold repair at the top, **missed**); scheduler passes (+1.6 ps) before its ECO stage; bank -1.1 ps at FF after its ECO stage (1 endpoint, **missed**; -85.1 ps and 520 endpoints before it, third pass) | [fifth pass](runs/msc_fifth_pass.rst), [third pass](runs/msc_third_pass.rst) |
-| Insertion delay | at most 595 ps | third pass, top tree stage (placement parasitics): bank pins 261 to 267 ps and scheduler pin 194 ps, top registers 276 to 578 ps, partition registers about 500 ps on average | [third pass](runs/msc_third_pass.rst) |
-| Skew across the core domain | at most 100 ps | top registers alone spread over 302 ps at the top's tree stage (**missed**) | [third pass](runs/msc_third_pass.rst) |
+| Mutants caught | 26 of 30 and 14 of 20 | top 30 and 18; scheduler 27 and 19; bank 24 and 19 (**missed**, the six survivors change nothing at the slice's ports within the specification; seventh pass, c1eb31f) | `signoff run --only mutants` |
+| Core clock 900 MHz at SS, setup | slack at least 0 | scheduler -53.9 ps, whole run of the routed scheduler before its ECO stage (193 port captures, **missed**; seventh pass); top +0.8 ps after the repair on its global route (run D, estimate, not routed); bank -6.2 ps after the repair on its global route (estimate, route not converged); fifth pass whole runs: top -218.3 ps, bank -175.7 ps after its ECO stage (**missed**) | [seventh pass](runs/msc_seventh_pass.rst), [fifth pass](runs/msc_fifth_pass.rst) |
+| Hold at SS and FF | slack at least 0 | scheduler passes (whole run, seventh pass); top -3.6 ps after the repair after its tree (run D, 3,858 buffers), then repaired again on its global route; bank -13.0 ps after the repair on its global route (**missed**, estimate); fifth pass whole runs: top -126.5 ps, bank -1.1 ps (**missed**) | [seventh pass](runs/msc_seventh_pass.rst), [fifth pass](runs/msc_fifth_pass.rst) |
+| Insertion delay | at most 595 ps | seventh pass, run D tree stage (placement parasitics): bank pins 269 to 276 ps and scheduler pin 146.7 ps, top register groups 535 to 551 ps on average; the partitions' views give their trees as 190 to 350 ps (bank) and 316 to 473 ps (scheduler), so their latest registers arrive near 619 ps (**missed**) | [seventh pass](runs/msc_seventh_pass.rst) |
+| Skew across the core domain | at most 100 ps | each partition's registers spread over about 160 ps below its pin (views of the seventh pass), and the top's own registers over 302 ps (third pass) (**missed**) | [seventh pass](runs/msc_seventh_pass.rst), [third pass](runs/msc_third_pass.rst) |
 | Hold buffers | under 10% of cell area | second pass: bank 7.93% routed, scheduler 8.37% after its ECO | [second pass](runs/msc_second_pass.rst) |
 | Utilization bank / scheduler | 54% / 52% | third pass: bank 55.6% routed before its ECO stage, scheduler 54.5% after global route | [third pass](runs/msc_third_pass.rst) |
 | Plain channels between partitions | at most 12 um | 11.8 um between the bank columns; the die's margins beside the outer banks and south of the lower banks are plain and wider (**missed** by the own check) | [second pass](runs/msc_second_pass.rst) |
 | SLVT share | at most 28% of cells | second pass: bank 8.6%, scheduler 5.9% | [second pass](runs/msc_second_pass.rst) |
 | Scan | every chain flushes | bank 4 and scheduler 4 chains; top 8 chains through the partitions, 4,336 to 6,987 flops (placed netlists, first pass) | `make check-scan-shift` |
-| Static IR drop | 3% (2% top, 1% partition) | bank 0.84% with M5 straps every 2.7 um (third pass, whole run); scheduler 0.71% VDD, 0.68% VSS (fifth pass, whole run of the routed scheduler before its ECO stage); top 15.7% VDD, 14.7% VSS, worst at the scheduler (fifth pass, `--only ir` on the routed top given the supply step, with the bump array of 86b5150; **missed**, not yet analysed) | [third pass](runs/msc_third_pass.rst), [fifth pass](runs/msc_fifth_pass.rst) |
-| Spine cuts of the plan | routable | detailed-routed (fifth pass, from the global route with 4,150 overflow at placement density 0.30): 1,610 markers after four rounds, 958 in the spine and 431 where the memory hub's buses leave it over u_bank3 (**missed**) | [fifth pass](runs/msc_fifth_pass.rst), [fourth pass](runs/msc_fourth_pass.rst) |
+| Static IR drop | 3% (2% top, 1% partition) | scheduler 0.71% VDD, 0.68% VSS (seventh pass, whole run); bank 0.84% (third pass, whole run); top 15.7% VDD, 14.7% VSS with the fifth pass's grid (**missed**). The grid and bumps of 95ca786 are estimated at 1.46% with the partitions' current spread along their pins, and not yet measured | [seventh pass](runs/msc_seventh_pass.rst), [sixth pass](runs/msc_sixth_pass.rst), [fifth pass](runs/msc_fifth_pass.rst) |
+| Spine cuts of the plan | routable | global route of run D (seventh pass): 2,489 overflow after two rounds (M2 1,417, M6 538, M4 499), not yet detail-routed; the fifth pass's detailed route from 4,150 overflow left 1,610 markers (**missed**) | [seventh pass](runs/msc_seventh_pass.rst), [fifth pass](runs/msc_fifth_pass.rst) |
 
-Found in the third to fifth passes and not yet fixed:
+Found in the third to seventh passes and not yet fixed:
 
-- The denser M5 straps left 14 markers at one corner of the bank's data SRAM 1, where the SRAM's read data and
-  the nets under it meet on M4 and M6.
-- The top's remaining overflow (fourth pass) lies in the memory hub's lower half, mostly on `bank_fill_data`
-  and the hub's merged request data, and at the link hub's east end, where the east banks' link buses leave it;
-  the detailed route's markers (fifth pass) gather at the same places and at u_bank3's north-west corner.
-- The top's scan enable was never buffered (10,674 scan flops on its port), so the routed top misses slew by
-  hundreds of nanoseconds and its scan shift paths were never hold-repaired. The constraints now leave it free in
-  the flow (8d11bc6); the top's placement has not been run again since.
-- The top's flops are stitched ahead of the partitions' chains, so the partitions' scan inputs differ from the
-  RTL's and the synthesized netlist's (equiv, rtl). The rtl check also could not match 94 prefetcher and
-  register-file registers by name, and 65 of their neighbours' next states then differ (not yet traced).
-- The bank's ECO stage repairs timing on the first route's wiring and then routes every net again, which
-  undoes part of the repair (setup -3.6 ps before the reroute, -175.7 ps in sign-off after it).
-- The top's own registers spread over 302 ps under the taps' leaf trees, so the core domain misses its skew
-  limit at the top alone.
-- The partitions' timing views give the scheduler's tree as 181 to 239 ps, against 312 ps in the flow's own tree
-  stage, and the difference is not explained.
+- The bank's detailed route does not converge since the bank is repaired after its global route (5,386 overflow,
+  2,658 markers after twelve rounds). Its earlier route, repaired after its tree only, left 14 markers.
+- The top's remaining overflow lies in the spine, on `bank_fill_data`, `bank_req_wdata` and `bank_rsp_data`, and
+  at the partitions' pin edges; the fifth pass's detailed route left its markers at the same places.
+- The partitions' clock trees spread over about 160 ps below their pins, so the latest partition registers miss the
+  595 ps insertion limit and the core domain misses its skew limit. The top's own registers spread over 302 ps under
+  the taps' leaf trees (third pass).
+- The south-east register groups hang at the far end of the serial clock trunk, which runs up to the spine and back
+  down, so their taps can be padded but never brought earlier.
+- The top has been placed with the new power grid (M8 and M9 two-thirds metal) but its drop has not been measured.
+  Sign-off's IR check feeds each partition's current into one node at the centre of its supply pins, which adds
+  about 49 mV under the scheduler (sixth pass analysis).
+- The bank's ECO stage routes every net again, which undid part of its repair in the fifth pass, and the
+  scheduler's ECO stage has no finished route.
 - The bench's check of AGE_PROMOTIONS on the starvation stream rests on its one seed, which passes the row B
   read eight times before it leaves.
 
@@ -111,8 +93,8 @@ the function needs ([runs/msc_sched_timing.rst](runs/msc_sched_timing.rst)).
 ## Building
 
 You need the tools installed on the machine: OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7
-platform, Yosys with `read_slang`, Verilator, Icarus Verilog, rumur (for `make model`), and the `signoff`
-command, which is the project's sign-off and is not part of this repository.
+platform, Yosys with `read_slang`, Verilator, Icarus Verilog, rumur (for `make model`), Xvfb (`xvfb-run`, for the
+layout pictures), and the `signoff` command, which is the project's sign-off and is not part of this repository.
 
 | Command | What it does |
 |---|---|
@@ -124,7 +106,7 @@ command, which is the project's sign-off and is not part of this repository.
 | `make bank-views`, `make sched-views` | a partition to GDS and its hand-off views under `build/views`: LEF, GDS, Liberty at each corner, netlist, SPEF and constraints |
 | `make slice-synth` to `make slice-final` | the top through each ORFS stage, on the delivered partition views (`make slice-views` writes views of placed partitions until then) |
 | `make signoff` | every level to GDS, a whole `signoff run` at each level (partitions first), then `make check-all` |
-| `make check-all` | the checks beside sign-off (flat timing, clock targets, cell mix, floorplan targets, four-state and scan shift simulation) |
+| `make check-all` | the checks beside sign-off (flat timing, clock targets, cell mix, floorplan targets, four-state and scan shift simulation, and the scan input cones that the functional mode's false path from `scan_in` rests on) |
 | `scripts/bumps.py WIDTH HEIGHT` | writes the bump array into `signoff/msc_slice.toml` after a die change |
 
 `make ci` runs `signoff lock`; `signoff run --only lock,design,bench,coverage,mutants` at each level;
