@@ -280,3 +280,39 @@ overflowed tiles where no global route was run.
      - 5,386
      - not finished
      - detailed route not finished
+   * - `scheduler rebuilt, seventh pass <msc_seventh_pass.rst>`_
+     - ``msc_sched``, rebuilt from synthesis, routed clean
+     - whole ``signoff run``
+     - -53.9
+     - -1,960
+     - passes
+     - 0
+     - 0
+     - equal to the fifth pass's figures; SIGNOFF OPEN (slack, clocks, electrical, record)
+   * - `bank rebuilt, seventh pass <msc_seventh_pass.rst>`_
+     - ``msc_bank``, repaired after global route
+     - global route with repair, detailed route
+     - -6.2
+     - -6.2
+     - -13.0
+     - 5,386
+     - see the record
+     - detailed route not converged
+   * - `top C, ideal partition views <msc_seventh_pass.rst>`_
+     - top, 95ca786 and 5f8c291
+     - tree stage, global route
+     - not reached
+     - not reached
+     - -98.4 after the tree
+     - 29,825
+     - n.a.
+     - 6,565 hold buffers at the tree stage; stopped in its repair
+   * - `top D, views with propagated clocks <msc_seventh_pass.rst>`_
+     - top, f627d4e
+     - global route with repair
+     - +0.8
+     - 0
+     - -12.2 (one endpoint; repair stalled and stopped)
+     - 2,489
+     - n.a.
+     - 3,858 hold buffers at the tree stage; wire length 1.953 m

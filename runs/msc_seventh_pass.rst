@@ -99,4 +99,45 @@ in the bank, 157 ps in the scheduler) then put their latest registers near 619 p
 Top run D
 ---------
 
-Run D is run C with the corrected views, built again from synthesis.
+Run D is run C with the corrected views (files of f627d4e), built again from synthesis, since the views'
+Liberty is an input of the top's synthesis.
+
+=======================================  ==========================  ==========================
+Figure                                   Run C (ideal views)         Run D
+=======================================  ==========================  ==========================
+Hold before the repair after the tree    -137.4 ps, 14,158           -82.0 ps, 10,450
+                                         endpoints                   endpoints
+Hold after it                            -98.4 ps, 6,565 buffers     -3.6 ps, 3,858 buffers
+Setup after the tree                     met after 36 resizes        no violation
+Global route overflow (two rounds)       29,825                      2,489
+Overflow on M2, M4, M6                   12,069, 6,280, 11,422       1,417, 499, 538
+Wire length after global route           2.463 m                     1.953 m
+Slew repair after global route           739 pins, 588 buffers       658 pins, 420 buffers
+Setup repair after global route          stopped in its repair       -235.4 ps at 198 endpoints
+                                                                     to +0.8 ps
+Hold repair after global route           not reached                 2,544 endpoints from
+                                                                     -30.9 ps, stalled at
+                                                                     -12.2 ps
+=======================================  ==========================  ==========================
+
+The overflow is now below that of the sixth pass's runs (2,670 and 4,263). The hold repair after the global route
+then stalled at -12.2 ps on one fill-data register (``u_mem_hub/g_fill[1].data[209]``) and went on inserting
+buffers (1,355 in 30 minutes) without changing the total negative slack of -199.4 ps. It was stopped. A second
+run of the stage, with ``-max_buffer_percent 3`` appended to the repair by a wrapper in the global-route hook,
+gave the same route and setup figures to the last digit and stalled the same way (1,868 buffers at iteration
+1,520, then its count began again, with the same -12.2 ps and -199.4 ps). It was stopped after 45 minutes of hold
+repair and the wrapper was not kept, so the top has no saved global-route database in this pass. Hold repair after
+the top's global route needs a bound that the repair honours, or none at this stage, before the next run.
+
+Scan shift and scan input cones
+-------------------------------
+
+``make check-scan-shift`` ran on the bank's and the top's tree-stage databases and the scheduler's routed one
+(``CHECKS=build/checks_s9b``). The bank's four chains (1,505 flops each, inverting) and the scheduler's four (2,588,
+2,588, 2,588 and 2,587) flush with the expected length and inversion. The top's netlist from its tree stage did not
+compile, because the trunk's nets carry their buffers' names until the final stage renames them, so the top's
+netlist was written again after ``flow/slice_scripts/unique_names.tcl`` and simulated by hand with the same script.
+The top's chains run through the partitions in the RTL's order and then through the top's flops: 4,337 flops on
+chains 0 to 3, 6,925, 6,925 and 6,924 on chains 4 to 6, and 6,987 on chain 7 with the 64 ``hclk`` flops behind the
+lock-up latch. Every chain flushes with the expected length and inversion (``scan_shift: PASS msc_slice: 8
+chains``, 7,371 cycles at 100 MHz in about 20 minutes). The scan input cones pass on these netlists as well.

@@ -24,8 +24,9 @@ only where this pass has none.
 - Top (seventh pass, run D, files of f627d4e): synthesized, placed, given its tree and routed globally on views
   of the partitions after their trees. Those views had read the partitions' clocks as ideal, so that every
   partition output looked one tree early; with that corrected, the global route's overflow fell from 29,825 (run C)
-  to 2,489, and the repair after it met setup (+0.8 ps, from -235.4 ps at 198 endpoints). The top has not been
-  detailed-routed in this pass, so it has no GDS and no whole run; the fifth pass's routed top failed its whole run
+  to 2,489, and the repair after it met setup (+0.8 ps, from -235.4 ps at 198 endpoints). Its hold repair after
+  the global route then stalled at -12.2 ps on one fill-data register and was stopped, so no global-route
+  database was saved. The top has not been detailed-routed in this pass, so it has no GDS and no whole run; the fifth pass's routed top failed its whole run
   on fourteen checks (SIGNOFF FAIL). Its scan order now keeps the RTL's partition inputs, the reset block's five
   flops survive synthesis, the setup check from `scan_in` is dropped in the functional mode with a check of the
   scan input cones, and the power grid and bumps are new (not yet measured).
@@ -54,7 +55,7 @@ global-route parasitics: they are estimates. Every open item is listed in [signo
 | Utilization bank / scheduler | 54% / 52% | third pass: bank 55.6% routed before its ECO stage, scheduler 54.5% after global route | [third pass](runs/msc_third_pass.rst) |
 | Plain channels between partitions | at most 12 um | 11.8 um between the bank columns; the die's margins beside the outer banks and south of the lower banks are plain and wider (**missed** by the own check) | [second pass](runs/msc_second_pass.rst) |
 | SLVT share | at most 28% of cells | second pass: bank 8.6%, scheduler 5.9% | [second pass](runs/msc_second_pass.rst) |
-| Scan | every chain flushes | bank 4 and scheduler 4 chains; top 8 chains through the partitions, 4,336 to 6,987 flops (placed netlists, first pass) | `make check-scan-shift` |
+| Scan | every chain flushes | bank 4 chains of 1,505 and scheduler 4 of 2,587 to 2,588; top 8 chains through the partitions in the RTL's order, then the top's flops, 4,337 to 6,987 flops, chain 7 ending on the 64 `hclk` flops behind a lock-up latch (seventh pass, tree-stage netlists of the bank and top, routed scheduler) | `make check-scan-shift`, [seventh pass](runs/msc_seventh_pass.rst) |
 | Static IR drop | 3% (2% top, 1% partition) | scheduler 0.71% VDD, 0.68% VSS (seventh pass, whole run); bank 0.84% (third pass, whole run); top 15.7% VDD, 14.7% VSS with the fifth pass's grid (**missed**). The grid and bumps of 95ca786 are estimated at 1.46% with the partitions' current spread along their pins, and not yet measured | [seventh pass](runs/msc_seventh_pass.rst), [sixth pass](runs/msc_sixth_pass.rst), [fifth pass](runs/msc_fifth_pass.rst) |
 | Spine cuts of the plan | routable | global route of run D (seventh pass): 2,489 overflow after two rounds (M2 1,417, M6 538, M4 499), not yet detail-routed; the fifth pass's detailed route from 4,150 overflow left 1,610 markers (**missed**) | [seventh pass](runs/msc_seventh_pass.rst), [fifth pass](runs/msc_fifth_pass.rst) |
 
