@@ -34,7 +34,9 @@ named by its plusargs, as listed in the bench entry of ``designs/msc_slice.json`
        9,305, the overflow moving to the hub's centre; at placement density 0.30, 4,150. Fifth pass
        (``runs/msc_fifth_pass.rst``): the top's detailed route from that global route ends its four rounds
        with 1,610 markers, 958 in the spine and 431 at u_bank3's north-west corner, where the memory hub's
-       buses leave the spine on M7, so the cuts are routed but not yet clean.
+       buses leave the spine on M7, so the cuts are routed but not yet clean. Seventh pass
+       (``runs/msc_seventh_pass.rst``): with the partitions' views counting their own trees, the global route
+       after the tree stage overflows 2,489 after two rounds (M2 1,417, M6 538, M4 499); not yet detail-routed.
    * - R2
      - With registered valid and ready, ready arrived two edges late. A bank sent a response that the top
        could not hold when ``lk_rsp_ready`` fell, so it was lost or sent twice.
@@ -120,7 +122,8 @@ named by its plusargs, as listed in the bench entry of ``designs/msc_slice.json`
      - floorplan check (passes on the placed bank of the second pass, with the fields now clear of the outer
        data SRAMs). Top global route, second pass, run D (``runs/msc_second_pass.rst``): the keep-out bands
        carry 1,083 and 941 nets at 46% and 59% of their tracks, and every partition copy is on track, but the
-       route overflows 17,476 (11,454 at the third pass, at the memory hub's centre), so not yet shown
+       route overflows 17,476 (11,454 at the third pass, at the memory hub's centre), so not yet shown.
+       Seventh pass: 2,489 after two rounds (``runs/msc_seventh_pass.rst``), still not shown clean
    * - R13
      - A bank built once and placed four times could not produce address bits 1:0 of a writeback.
      - minor
