@@ -141,3 +141,23 @@ The top's chains run through the partitions in the RTL's order and then through 
 chains 0 to 3, 6,925, 6,925 and 6,924 on chains 4 to 6, and 6,987 on chain 7 with the 64 ``hclk`` flops behind the
 lock-up latch. Every chain flushes with the expected length and inversion (``scan_shift: PASS msc_slice: 8
 chains``, 7,371 cycles at 100 MHz in about 20 minutes). The scan input cones pass on these netlists as well.
+
+.. image:: msc_seventh_pass_top_layout.png
+   :width: 600
+
+.. image:: msc_seventh_pass_top_congestion.png
+   :width: 600
+
+The placement density and the congestion map of run D after its tree stage, drawn by
+``flow/slice_scripts/images.tcl`` from the tree-stage database. The script routes the database again with two
+rounds and its own layer adjustment, so the map is not the flow's route, and the partitions show as full since
+they have no capacity below M7 there. The spine between the link hub and the memory hub, and the memory hub
+itself, are the most congested parts.
+
+Not run in this pass
+--------------------
+
+- No level was taken through its ECO stage, and no routed view of a partition was written.
+- The top was not detail-routed, streamed or given a whole run, and its IR drop with the new grid was not measured.
+- The own checks other than the scan shift simulation and the scan input cones (flat timing, clock targets, cell
+  mix, floorplan targets, four-state simulation outside CI) were not run on this pass's databases.
