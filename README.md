@@ -7,7 +7,7 @@ the memory hub and an AHB-Lite register slave. It places two hardened partitions
 (four copies, each with four 64x28 tag SRAMs and four 256x128 data SRAMs) and the scheduler `msc_sched`
 (a reorder queue and a 64-line write buffer in eight 64x64 register files).
 
-![The top on its floorplan: four bank copies, the scheduler, the 88 um spine with the monitor keep-out, and the placement density of the top's own cells (run: top at placement density 0.30, fourth pass, after global route)](runs/msc_fourth_pass_top_layout.png)
+![The top on its floorplan: four bank copies, the scheduler, the 88 um spine with the monitor keep-out, and the placement density of the top's own cells (run: seventh pass, top run D after its tree stage)](runs/msc_seventh_pass_top_layout.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst), the
 review of the plan in [doc/design_review.rst](doc/design_review.rst), and the record of runs in
