@@ -29,10 +29,15 @@ buffers at the worst paths.
 
 The detailed route did not converge like the scheduler's:
 
-===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
-Round            0       1       2       3       4       5       6       7       8       9       10
-Markers          26,906  10,197  9,494   5,818   5,007   4,708   4,562   4,495   4,372   4,044   3,348
-===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+=======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Round    0       1       2       3       4       5       6       7       8       9
+Markers  26,906  10,197  9,494   5,818   5,007   4,708   4,562   4,495   4,372   4,044
+Round    10      11      12      13      14      15      16      17      18
+Markers  3,348   2,969   2,658   2,393   2,331   2,251   2,097   10,264  3,989
+=======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+The route was still running its last rounds when the pass ended, so the bank has no final database, GDS or
+whole run in this pass. Its earlier route, repaired after its tree only, had left 14 markers after twenty rounds.
 
 Top run C
 ---------

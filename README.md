@@ -35,7 +35,7 @@ only where this pass has none.
   and one clock pin its slew limit, and the record differs. The rebuild gave the fifth pass's figures to the last
   digit. Its ECO stage, which repairs these, was not run in this pass.
 - Bank (seventh pass, rebuilt and repaired after its global route): the global route overflowed 5,386, and the
-  detailed route did not converge (2,658 markers after its twelfth round). The fifth pass's whole run of the bank
+  detailed route did not converge (2,097 markers after its seventeenth round, 3,989 after its nineteenth). The fifth pass's whole run of the bank
   after its ECO stage failed routing, lvs, slack (-175.7 ps), clocks, electrical, drc and record.
 
 Timing figures rest on the typical-only SRAM views and, unless a run says otherwise, on placement or
@@ -62,7 +62,7 @@ global-route parasitics: they are estimates. Every open item is listed in [signo
 Found in the third to seventh passes and not yet fixed:
 
 - The bank's detailed route does not converge since the bank is repaired after its global route (5,386 overflow,
-  2,658 markers after twelve rounds). Its earlier route, repaired after its tree only, left 14 markers.
+  3,989 markers after nineteen rounds). Its earlier route, repaired after its tree only, left 14 markers.
 - The top's remaining overflow lies in the spine, on `bank_fill_data`, `bank_req_wdata` and `bank_rsp_data`, and
   at the partitions' pin edges; the fifth pass's detailed route left its markers at the same places.
 - The partitions' clock trees spread over about 160 ps below their pins, so the latest partition registers miss the
