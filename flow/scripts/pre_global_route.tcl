@@ -22,11 +22,17 @@ if {$::env(DESIGN_NAME) eq "msc_bank"} {
 # Give the partitions' global route more rounds, and let the reroutes after the flow's repair keep the overflow that
 # the first route left. With M5 straps every 2.7 um the scheduler's first route ended with 11 overflow after five
 # rounds, and a reroute that allows none stopped the stage (GRT-0116). The detailed router clears overflow of that size.
-# The bank was once repaired after its clock tree only, since its reroute without overflow ran over 20 minutes. Its
-# routed setup then missed by 215.8 ps and hold by 85.1 ps, close to the global route's own estimate (setup -218.4 ps),
-# so the bank is now repaired on the global route's parasitics like the scheduler.
+# The bank is repaired after its clock tree only, and its routed database's misses are left to its ECO stage.
+# Repaired after its tree only, its routed setup missed by 215.8 ps and hold by 85.1 ps, and its detailed route left
+# 14 markers after twenty rounds. Repaired on the global route's parasitics (sixth and seventh passes: 477 slew
+# buffers, setup to -6.2 ps), its detailed route did not converge: 2,097 markers after 17 rounds, all of them in the
+# south-west port band (x 0 to 60 um, y 0 to 20 um), where cells fill 77 to 88% of the area and nearly 40% of them
+# are the tree stage's hold cells.
 # Antenna repair is left out on the bank: the kit has no antenna rules, and on a route with overflow the repair drops
 # the routes, so that the parasitics estimate after it fails (EST-0005).
+if {$::env(DESIGN_NAME) eq "msc_bank"} {
+  set ::env(SKIP_INCREMENTAL_REPAIR) 1
+}
 if {$::env(DESIGN_NAME) in {msc_bank msc_sched}} {
   set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose"
   if {$::env(DESIGN_NAME) eq "msc_bank"} {
@@ -45,12 +51,12 @@ if {$::env(DESIGN_NAME) in {msc_bank msc_sched}} {
 # Leave out the flow's incremental reroutes where nothing is repaired between them.
 # Each of them would stop the stage on the overflow that the first route allowed (GRT-0116).
 if {$::env(SKIP_INCREMENTAL_REPAIR)} {
-  rename global_route msc_global_route
+  rename global_route msc_global_route_unrepaired
   proc global_route {args} {
     if {[lsearch -exact $args -start_incremental] >= 0 || [lsearch -exact $args -end_incremental] >= 0} {
       puts "global route: no incremental reroute, since nothing was repaired"
       return
     }
-    msc_global_route {*}$args
+    msc_global_route_unrepaired {*}$args
   }
 }

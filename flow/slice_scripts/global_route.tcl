@@ -35,3 +35,14 @@ proc global_route {args} {
   }
   return -options $options $result
 }
+
+# Repair setup, then hold in one pass over the failing endpoints
+# The flow repairs both in one call. On the seventh pass's run D its hold repair took 2,544 endpoints from -30.9 ps to
+# -12.2 ps in its first pass and then went on inserting and removing buffers at one memory hub landing register
+# (u_mem_hub/g_fill[1].data[209]), without progress on the worst slack or the total, until it was stopped. The
+# endpoints that one pass leaves are those whose setup slack bars a hold buffer; the routed database's ECO takes them.
+rename repair_timing_helper slice_repair_timing_helper
+proc repair_timing_helper {args} {
+  slice_repair_timing_helper -setup {*}$args
+  slice_repair_timing_helper -hold -max_passes 1 {*}$args
+}
