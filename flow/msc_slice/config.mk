@@ -17,6 +17,9 @@ export SCHED_VIEWS ?= $(SLICE_ROOT)/build/views/msc_sched
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/msc_bank.lef $(SCHED_VIEWS)/msc_sched.lef
 export ADDITIONAL_LIBS = $(BANK_VIEWS)/msc_bank_slow.lib $(SCHED_VIEWS)/msc_sched_slow.lib
 export ADDITIONAL_GDS = $(wildcard $(BANK_VIEWS)/msc_bank.gds $(SCHED_VIEWS)/msc_sched.gds)
+# The partitions' GDS name the SRAMs, whose kit views have no layout; the platform allows only fakeram cells empty,
+# and the scheduler's register files are fakeregfile cells.
+export GDS_ALLOW_EMPTY = fake.*
 
 # Synthesis
 # The partitions' Liberty views stand in for their RTL, so the top elaborates against black boxes. Every module keeps
