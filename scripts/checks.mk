@@ -15,9 +15,12 @@ CHECK_SCHED_ODB ?= $(call newest,$(BUILD)/sched_eco/round2/6_final.odb \
 CHECK_TOP_ODB ?= $(call newest,$(BUILD)/flow_top/results/asap7/msc_slice/base/6_final.odb \
   $(BUILD)/flow_top/results/asap7/msc_slice/base/3_place.odb)
 
-# final netlists and parasitics: sign-off's export, else the flow's
-level_netlist = $(call newest,$(BUILD)/signoff/$(1)/layout/final.v $(2)/6_final.v)
-level_spef = $(call newest,$(BUILD)/signoff/$(1)/parasitics/$(3).spef $(2)/6_final.spef)
+# final netlists and parasitics: sign-off's export of the level's whole run, else the flow's
+# Netlist and parasitics come from the same source, so that every net's name matches. Sign-off names its parasitics
+# by corner (SS, FF); the flow writes one SPEF. $(3) is SS or FF.
+signoff_export = $(wildcard $(BUILD)/signoff/$(1)/layout/final.v)
+level_netlist = $(if $(call signoff_export,$(1)),$(BUILD)/signoff/$(1)/layout/final.v,$(2)/6_final.v)
+level_spef = $(if $(call signoff_export,$(1)),$(BUILD)/signoff/$(1)/parasitics/$(3).spef,$(2)/6_final.spef)
 TOP_RESULTS = $(BUILD)/flow_top/results/asap7/msc_slice/base
 BANK_RESULTS = $(dir $(CHECK_BANK_ODB))
 SCHED_RESULTS = $(dir $(CHECK_SCHED_ODB))
@@ -44,7 +47,8 @@ check-flat-timing:
 	  for corner in slow fast; do \
 	    echo "check-flat-timing: $$mode at $$corner"; \
 	    env MSC_MODE=$$mode MSC_CORNER=$$corner MSC_REPORTS=$(CHECKS)/flat_timing FLOW_HOME=$(CHECK_FLOW_HOME) \
-	      $(call flat_inputs,$$corner) sta -no_splash -exit scripts/flat_timing.tcl \
+	      $$( [ $$corner = slow ] && echo '$(call flat_inputs,SS)' || echo '$(call flat_inputs,FF)' ) \
+	      sta -no_splash -exit scripts/flat_timing.tcl \
 	      | tee $(CHECKS)/flat_timing/$${mode}_$${corner}.log | grep '^flat:'; \
 	    [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	  done; \
@@ -53,7 +57,7 @@ check-flat-timing:
 
 check-clock-targets:
 	@mkdir -p $(CHECKS)
-	env MSC_MODE=func MSC_CORNER=slow FLOW_HOME=$(CHECK_FLOW_HOME) $(call flat_inputs,slow) \
+	env MSC_MODE=func MSC_CORNER=slow FLOW_HOME=$(CHECK_FLOW_HOME) $(call flat_inputs,SS) \
 	  sta -no_splash -exit scripts/clock_targets.tcl | tee $(CHECKS)/clock_targets.log | grep -E '^(flat|clock):'; \
 	  exit $${PIPESTATUS[0]}
 
@@ -110,6 +114,9 @@ check-cases:
 	expect_fail floorplan_targets env MSC_CASE=tests/cases/floorplan_wide_channel.tcl MSC_ODB=$(CHECK_TOP_ODB) \
 	  openroad -exit -no_splash -threads 2 scripts/floorplan_targets.tcl; \
 	expect_fail budget sh -c "echo 'source scripts/flat_common.tcl; flat::read_budget tests/cases/plan_budget_missing_row.rst' | tclsh"; \
+	expect_fail flat_parasitics env MSC_MODE=func MSC_CORNER=slow MSC_REPORTS=$(CHECKS)/flat_case FLOW_HOME=$(CHECK_FLOW_HOME) \
+	  $(call flat_inputs,SS) MSC_TOP_SPEF=$(call level_spef,msc_sched,$(SCHED_RESULTS),SS) \
+	  sta -no_splash -exit scripts/flat_timing.tcl; \
 	[ -f $(CHECKS)/msc_bank_scan.v ] || MSC_ODB=$(CHECK_BANK_ODB) MSC_NETLIST=$(CHECKS)/msc_bank_scan.v \
 	  openroad -exit -no_splash -threads 2 scripts/write_netlist.tcl >/dev/null; \
 	expect_fail scan_shift python3 scripts/scan_shift.py --netlist $(CHECKS)/msc_bank_scan.v --top msc_bank \

@@ -95,14 +95,50 @@ namespace eval flat {
       puts "flat: reading $spef for $instance"
       read_spef -path $instance $spef
     }
+    # Every driver whose net reaches a load must carry parasitics. A driver with no load has no wire to extract:
+    # unread input ports, tie cells whose output is unused, and the tree builder's dummy loads.
     sta::redirect_string_begin
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
     set annotation [sta::redirect_string_end]
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-      stop "cannot read report_parasitic_annotation: $annotation"
+    set lines [split $annotation "\n"]
+    if {![regexp {Found (\d+) unannotated drivers} [lindex $lines 0] -> listed]} {
+      stop "cannot read report_parasitic_annotation: [lindex $lines 0]"
     }
-    if {$unannotated > 0} {
-      stop "$unannotated nets have no parasitics"
+    set partial_line [lsearch -regexp $lines {^Found \d+ partially unannotated drivers}]
+    if {$partial_line < 0 || ![regexp {^Found (\d+) partially} [lindex $lines $partial_line] -> partial]} {
+      stop "cannot read report_parasitic_annotation: no count of partially unannotated drivers"
+    }
+    if {$partial > 0} {
+      stop "$partial drivers have partial parasitics"
+    }
+    set names [lsearch -all -inline -not -exact [lmap line [lrange $lines 1 [expr {$partial_line - 1}]] {string trim $line}] ""]
+    if {[llength $names] != $listed} {
+      stop "report_parasitic_annotation listed [llength $names] drivers, not $listed"
+    }
+    set unannotated {}
+    set unloaded 0
+    foreach name $names {
+      set port [get_ports -quiet $name]
+      set pin [expr {[llength $port] ? {} : [get_pins -quiet $name]}]
+      if {[llength $port] == 0 && [llength $pin] == 0} {
+        stop "cannot find the unannotated driver $name"
+      }
+      # a port's net carries the port's name
+      set net [expr {[llength $port] ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
+      set loads {}
+      if {[llength $net]} {
+        set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+          [get_ports -quiet -of_objects $net -filter "direction == output"]]
+      }
+      if {[llength $loads]} {
+        lappend unannotated $name
+      } else {
+        incr unloaded
+      }
+    }
+    puts "flat: $unloaded drivers without a load carry no parasitics"
+    if {[llength $unannotated] > 0} {
+      stop "[llength $unannotated] loaded nets have no parasitics, among them [lrange $unannotated 0 4]"
     }
 
     # constraints
