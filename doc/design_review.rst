@@ -37,6 +37,9 @@ named by its plusargs, as listed in the bench entry of ``designs/msc_slice.json`
        buses leave the spine on M7, so the cuts are routed but not yet clean. Seventh pass
        (``runs/msc_seventh_pass.rst``): with the partitions' views counting their own trees, the global route
        after the tree stage overflows 2,489 after two rounds (M2 1,417, M6 538, M4 499); not yet detail-routed.
+       Eighth pass, top run E (``runs/msc_eighth_pass.rst``): from 2,489 overflow, three rounds of detailed
+       route left 10,834 markers, most of them around the memory hub (x 250 to 350 um, y 100 to 250 um), and
+       the whole run found 328 shorts, so the fix is still not shown.
    * - R2
      - With registered valid and ready, ready arrived two edges late. A bank sent a response that the top
        could not hold when ``lk_rsp_ready`` fell, so it was lost or sent twice.
@@ -112,7 +115,10 @@ named by its plusargs, as listed in the bench entry of ``designs/msc_slice.json`
      - minor
      - Partition 30%, top 55%, 15% (167 ps) kept for arrival difference and OCV, entered in the latency
        budget.
-     - flat timing with extracted parasitics (planned)
+     - flat timing with extracted parasitics, first run on routed levels in the eighth pass (``make
+       check-flat-timing`` on the three whole runs' exports, ``runs/msc_eighth_pass.rst``): the upper banks'
+       request data misses setup by up to 505.4 ps, the banks' memory requests miss hold by up to 31.3 ps at
+       FF and the scheduler's fill data by 67.7 ps; not met
    * - R12
      - The bank's memory field did not fit on M5 alone, and the top's link and controller pins filled 98 to
        99% of two-track slots.
@@ -123,7 +129,9 @@ named by its plusargs, as listed in the bench entry of ``designs/msc_slice.json`
        data SRAMs). Top global route, second pass, run D (``runs/msc_second_pass.rst``): the keep-out bands
        carry 1,083 and 941 nets at 46% and 59% of their tracks, and every partition copy is on track, but the
        route overflows 17,476 (11,454 at the third pass, at the memory hub's centre), so not yet shown.
-       Seventh pass: 2,489 after two rounds (``runs/msc_seventh_pass.rst``), still not shown clean
+       Seventh pass: 2,489 after two rounds (``runs/msc_seventh_pass.rst``), still not shown clean. Eighth
+       pass: the bank's routed whole run finds 10 routing violations, all beside data SRAM 1's pins, none in
+       the memory field; the top's detailed route is not clean (``runs/msc_eighth_pass.rst``)
    * - R13
      - A bank built once and placed four times could not produce address bits 1:0 of a writeback.
      - minor

@@ -316,3 +316,30 @@ overflowed tiles where no global route was run.
      - 2,489
      - n.a.
      - 3,858 hold buffers at the tree stage; wire length 1.953 m
+   * - `bank routed, eighth pass <msc_eighth_pass.rst>`_
+     - ``msc_bank``, repaired after its tree only, 1a70e14
+     - whole ``signoff run``
+     - -215.8
+     - -37,700
+     - -85.1 (FF)
+     - 5,386
+     - 14
+     - 4,154.7 um2 of cells; SIGNOFF FAIL (drc only for a stale pending row; routing, lvs, slack, clocks, electrical, mutants, record open)
+   * - `top E, routed <msc_eighth_pass.rst>`_
+     - top, run D's tree stage, 03b6b49
+     - global route with one-pass hold repair, three rounds of detailed route, GDS
+     - +0.8 (estimate at global route)
+     - 0
+     - -6.7 (estimate, 314 buffers)
+     - 2,489
+     - 10,834
+     - detailed route 1 h 16 min on 8 threads, peak 25.3 GB
+   * - `top E whole run <msc_eighth_pass.rst>`_
+     - top E with the routed partitions' views, b254eeb
+     - whole ``signoff run``
+     - -84.2
+     - -1,230
+     - -46.1 (FF)
+     - 2,489
+     - 10,834
+     - TOP_ROW_NOTE

@@ -57,6 +57,75 @@ register files, which have no layout: the top now allows every ``fake*`` cell em
 flow's own drop analysis of the final stage read 1.99% on VDD and 2.70% on VSS, with the flow's sources, not the
 bump array.
 
+A second detailed route of the top from the same global route, with seven rounds, was started beside the top's
+whole run (``FLOW_VARIANT=r7``). The machine's memory ran out: the system stopped the whole run's sign-off process
+(20.5 GB) while the route held 20 GB in its first round (22,736 markers at half way). The route was then stopped,
+and the whole run was made again alone. A scratch run that
+continued the detailed route from the routed database began its first round over again (8,183 markers at 80%
+after 26 minutes) and was stopped as well. Neither result is used.
+
+Top whole run
+-------------
+
+``signoff run signoff/msc_slice.toml -D results=build/flow_top_s9d/results/asap7/msc_slice/base
+-D bank_views=... -D sched_views=...`` (the routed partitions' views of this pass, 6 jobs), with the sign-off files
+of b254eeb.
+
+TOP_WHOLE_RUN
+
+Flat timing and clock targets
+-----------------------------
+
+``make check-flat-timing`` and ``make check-clock-targets`` ran on sign-off's exports of the three whole runs
+(each level's ``layout/final.v`` and ``parasitics/SS.spef`` or ``FF.spef``), for the first time on a routed top.
+Two faults in the check's inputs came out first. It had never read sign-off's parasitics: it asked for them by the
+flow's corner names (``slow.spef``), found none, and took the flow's single SPEF, while it took the netlist from
+sign-off, so that nets' names need not match. And it failed on 1,990 drivers without parasitics, all of them
+drivers without a load (unread input ports, unused tie outputs and the partitions' dummy clock loads), which have no
+wire to extract. It now takes netlist and parasitics of a level from one source, by sign-off's corner names, and
+fails only on a driver that reaches a load without parasitics, or on any driver with partial parasitics; given the
+scheduler's parasitics for the top's, it fails (11,546 drivers with partial parasitics).
+
+=========================================  ===========================================================
+Figure (flat, sign-off's parasitics)        Result
+=========================================  ===========================================================
+Setup, functional mode, SS                 -505.4 ps (TNS -227.8 ns), at ``u_bank1/req_wdata_q[36]``
+                                           from ``u_intake/req_wdata[36]``; u_bank3 -465.8 ps
+Hold, functional mode, SS / FF             -73.7 ps / -84.6 ps (TNS -19.2 ns / -95.9 ns)
+Hold across the scheduler's edge, SS/FF    -66.3 ps / -67.7 ps, scheduler fill data into the memory hub
+Hold across the banks' edges, FF           -18.0 ps (u_bank0), -31.3 ps (u_bank2), memory requests
+Shift mode, SS                             setup +455.6 ps, hold -17.6 ps (TNS -25.6 ps)
+Shift mode, FF                             hold -39.7 ps (TNS -125.2 ps)
+=========================================  ===========================================================
+
+The setup miss at the upper banks' request data is not in the top's whole run (-84.2 ps at the memory hub), which
+times the banks by their Liberty views; it lies on the bank side of the port, where the tree stage's hold cells
+crowd the port band, and was not traced further in this pass.
+
+The latency budget rows (SS, func): the upper banks' clock pins arrive at 323 and 328 ps and the lower banks' at
+272 and 279 ps (budget 269 ps), the scheduler's at 163 ps (145 ps). Inside the partitions the bank's registers lie
+217 to 371 ps after its pin (budget 270 ps) and the scheduler's 314 to 379 ps (395 ps). The top's own groups arrive
+at 548 to 613 ps (link hub), 563 to 663 ps (memory hub), 567 to 590 ps (controller port) and 568 to 650 ps (other
+top registers), against 539 ps; hclk's 68 sinks at 75 to 78 ps against 300 ps. 17 budget items fail.
+
+``make check-clock-targets`` (func, SS) first stopped at the lock-up latch's clock pin with no clock arrival: the
+script read arrivals from the timing graph without bringing the timing up to date first (flat timing, which reports
+its paths before it reads the sinks, was not affected). It now updates the timing first, and reads:
+
+=============  ======  ===============
+Level          Sinks   Arrival (ps)
+=============  ======  ===============
+u_bank0        6,028   488 to 643
+u_bank1        6,028   540 to 694
+u_bank2        6,028   496 to 650
+u_bank3        6,028   545 to 700
+u_sched        10,359  477 to 544
+top            10,619  548 to 663
+=============  ======  ===============
+
+Insertion reaches 700 ps (limit 595 ps) at u_bank3's response queue, and the skew across the 45,090 sinks of
+``clk`` is 223 ps (limit 100 ps).
+
 Bank
 ----
 

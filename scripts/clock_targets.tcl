@@ -13,6 +13,10 @@ set corner [flat::setting MSC_CORNER slow]
 flat::load $mode $corner
 
 # collect the core clock's sinks
+# The arrivals are read from the timing graph, so the timing is brought up to date first.
+sta::redirect_string_begin
+report_wns
+sta::redirect_string_end
 set sinks [dict filter [flat::sinks] script {pin sink} {expr {[dict get $sink clock] eq "clk"}}]
 if {[dict size $sinks] == 0} {
   flat::stop "no sink of clk found"

@@ -7,7 +7,7 @@ the memory hub and an AHB-Lite register slave. It places two hardened partitions
 (four copies, each with four 64x28 tag SRAMs and four 256x128 data SRAMs) and the scheduler `msc_sched`
 (a reorder queue and a 64-line write buffer in eight 64x64 register files).
 
-![The top on its floorplan: four bank copies, the scheduler, the 88 um spine with the monitor keep-out, and the placement density of the top's own cells (run: seventh pass, top run D after its tree stage)](runs/msc_seventh_pass_top_layout.png)
+![The routed top without its power grid: four bank copies, the scheduler, the spine with the memory hub's buses on M6 (cyan) and M7 (pink) (run: eighth pass, top run E, 10,834 markers left)](runs/msc_eighth_pass_top_route.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst), the
 review of the plan in [doc/design_review.rst](doc/design_review.rst), and the record of runs in
@@ -15,28 +15,27 @@ review of the plan in [doc/design_review.rst](doc/design_review.rst), and the re
 
 ## Status
 
-The design is **not signed off**. The seventh pass ([runs/msc_seventh_pass.rst](runs/msc_seventh_pass.rst)) built
-every level again from synthesis with the files of this pass's commits, since the sixth pass's builds
-([runs/msc_sixth_pass.rst](runs/msc_sixth_pass.rst)) were lost. The earlier whole runs of the bank (third and fifth
-passes) and of the top (fifth pass) judged databases that no longer exist, and their figures stay in the table
-only where this pass has none.
+The design is **not signed off**. The eighth pass ([runs/msc_eighth_pass.rst](runs/msc_eighth_pass.rst)) took the
+bank and the top to GDS and a whole run for the first time since the fifth pass; figures below name their pass.
 
-- Top (seventh pass, run D, files of f627d4e): synthesized, placed, given its tree and routed globally on views
-  of the partitions after their trees. Those views had read the partitions' clocks as ideal, so that every
-  partition output looked one tree early; with that corrected, the global route's overflow fell from 29,825 (run C)
-  to 2,489, and the repair after it met setup (+0.8 ps, from -235.4 ps at 198 endpoints). Its hold repair after
-  the global route then stalled at -12.2 ps on one fill-data register and was stopped, so no global-route
-  database was saved. The top has not been detailed-routed in this pass, so it has no GDS and no whole run; the fifth pass's routed top failed its whole run
-  on fourteen checks (SIGNOFF FAIL). Its scan order now keeps the RTL's partition inputs, the reset block's five
-  flops survive synthesis, the setup check from `scan_in` is dropped in the functional mode with a check of the
-  scan input cones, and the power grid and bumps are new (not yet measured).
-- Scheduler (seventh pass, rebuilt and routed clean; whole run with the sign-off files of c1eb31f): SIGNOFF OPEN,
-  24 checks pass; setup misses by 53.9 ps at 193 port captures of `mc_rsp_data`, 91 pins exceed the slew limit
-  and one clock pin its slew limit, and the record differs. The rebuild gave the fifth pass's figures to the last
-  digit. Its ECO stage, which repairs these, was not run in this pass.
-- Bank (seventh pass, rebuilt and repaired after its global route): the global route overflowed 5,386, and the
-  detailed route did not converge (2,097 markers after its seventeenth round, 3,989 after its nineteenth). The fifth pass's whole run of the bank
-  after its ECO stage failed routing, lvs, slack (-175.7 ps), clocks, electrical, drc and record.
+- Top (eighth pass, run E: run D's tree stage of f627d4e, routed with the files of 03b6b49): hold repair after the
+  global route now runs one pass (314 buffers, -6.7 ps estimated), the global route keeps 2,489 overflow, and the
+  detailed route was given three rounds so that the pass could reach a GDS: it left 10,834 markers, most of them
+  around the memory hub in the spine. Whole run with the routed partitions' views: TOP_VERDICT Setup misses by
+  84.2 ps (50 endpoints, memory hub landing to request data), hold by 46.1 ps at FF (1,096 endpoints, the
+  scheduler's fill data into the memory hub, since the top was balanced to the scheduler's tree-stage view, whose
+  clock is 21 to 32 ps later than the routed one's), 328 shorts in lvs, 1,142 pins over the slew limit, and static
+  drop 5.85% (VDD) and 4.92% (VSS) with each partition's current fed into one node. Flat timing across the three
+  levels reads setup -505.4 ps at the upper banks' request data and hold -84.6 ps at FF.
+- Bank (eighth pass, repaired after its tree only again, routed with 14 markers after twenty rounds; whole run on
+  the files of 1a70e14): SIGNOFF FAIL, 20 checks pass. drc passes (it fails only because its pending row has
+  nothing left to hold; the row is now removed), 10 routing violations and 4 shorts beside data SRAM 1's pins,
+  setup -215.8 ps (592 endpoints, fill buffer to the data SRAMs' write data), hold -85.1 ps at FF, 813 slew pins.
+  Its ECO stage was not run.
+- Scheduler (seventh pass, routed clean; whole run with the sign-off files of c1eb31f): SIGNOFF OPEN, 24 checks
+  pass; setup misses by 53.9 ps at 193 port captures of `mc_rsp_data`, 91 pins exceed the slew limit and one clock
+  pin its slew limit, and the record differs. Its ECO stage was not run; views of its routed database were written
+  for the top in the eighth pass.
 
 Timing figures rest on the typical-only SRAM views and, unless a run says otherwise, on placement or
 global-route parasitics: they are estimates. Every open item is listed in [signoff/pending](signoff/pending).
@@ -47,22 +46,30 @@ global-route parasitics: they are estimates. Every open item is listed in [signo
 | Read-hit latency, farthest bank | at most 10 cycles | 8 cycles (fd13cef) | bench `+test=workload` |
 | Coverage, lines and branches | at least 90% | 100% at every level; top again at fd13cef | `signoff run --only coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | top 30 and 18; scheduler 27 and 19; bank 24 and 19 (**missed**, the six survivors change nothing at the slice's ports within the specification; seventh pass, c1eb31f) | `signoff run --only mutants` |
-| Core clock 900 MHz at SS, setup | slack at least 0 | scheduler -53.9 ps, whole run of the routed scheduler before its ECO stage (193 port captures, **missed**; seventh pass); top +0.8 ps after the repair on its global route (run D, estimate, not routed); bank -6.2 ps after the repair on its global route (estimate, route not converged); fifth pass whole runs: top -218.3 ps, bank -175.7 ps after its ECO stage (**missed**) | [seventh pass](runs/msc_seventh_pass.rst), [fifth pass](runs/msc_fifth_pass.rst) |
-| Hold at SS and FF | slack at least 0 | scheduler passes (whole run, seventh pass); top -3.6 ps after the repair after its tree (run D, 3,858 buffers), then repaired again on its global route; bank -13.0 ps after the repair on its global route (**missed**, estimate); fifth pass whole runs: top -126.5 ps, bank -1.1 ps (**missed**) | [seventh pass](runs/msc_seventh_pass.rst), [fifth pass](runs/msc_fifth_pass.rst) |
-| Insertion delay | at most 595 ps | seventh pass, run D tree stage (placement parasitics): bank pins 269 to 276 ps and scheduler pin 146.7 ps, top register groups 535 to 551 ps on average; the partitions' views give their trees as 190 to 350 ps (bank) and 316 to 473 ps (scheduler), so their latest registers arrive near 619 ps (**missed**) | [seventh pass](runs/msc_seventh_pass.rst) |
+| Core clock 900 MHz at SS, setup | slack at least 0 | top -84.2 ps (whole run of routed top run E, 50 endpoints; eighth pass, **missed**), flat across the levels -505.4 ps at the upper banks' request data (**missed**); bank -215.8 ps (whole run, routed, before its ECO stage, 592 endpoints, **missed**; eighth pass); scheduler -53.9 ps, whole run of the routed scheduler before its ECO stage (193 port captures, **missed**; seventh pass) | [eighth pass](runs/msc_eighth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
+| Hold at SS and FF | slack at least 0 | top -46.1 ps at FF (whole run, 1,096 endpoints, scheduler fill data into the memory hub; flat -84.6 ps) (**missed**); bank -85.1 ps at FF (whole run, 520 endpoints, **missed**); scheduler passes (whole run, seventh pass) | [eighth pass](runs/msc_eighth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
+| Insertion delay | at most 595 ps | flat timing of the routed levels (eighth pass, SS): top register groups 548 to 663 ps, bank registers up to 371 ps after pins at 272 to 328 ps, scheduler registers 314 to 379 ps after its pin at 163 ps (**missed** at the top's groups and the upper banks) | `make check-flat-timing`, [eighth pass](runs/msc_eighth_pass.rst) |
 | Skew across the core domain | at most 100 ps | each partition's registers spread over about 160 ps below its pin (views of the seventh pass), and the top's own registers over 302 ps (third pass) (**missed**) | [seventh pass](runs/msc_seventh_pass.rst), [third pass](runs/msc_third_pass.rst) |
 | Hold buffers | under 10% of cell area | second pass: bank 7.93% routed, scheduler 8.37% after its ECO | [second pass](runs/msc_second_pass.rst) |
 | Utilization bank / scheduler | 54% / 52% | third pass: bank 55.6% routed before its ECO stage, scheduler 54.5% after global route | [third pass](runs/msc_third_pass.rst) |
 | Plain channels between partitions | at most 12 um | 11.8 um between the bank columns; the die's margins beside the outer banks and south of the lower banks are plain and wider (**missed** by the own check) | [second pass](runs/msc_second_pass.rst) |
 | SLVT share | at most 28% of cells | second pass: bank 8.6%, scheduler 5.9% | [second pass](runs/msc_second_pass.rst) |
 | Scan | every chain flushes | bank 4 chains of 1,505 and scheduler 4 of 2,587 to 2,588; top 8 chains through the partitions in the RTL's order, then the top's flops, 4,337 to 6,987 flops, chain 7 ending on the 64 `hclk` flops behind a lock-up latch (seventh pass, tree-stage netlists of the bank and top, routed scheduler) | `make check-scan-shift`, [seventh pass](runs/msc_seventh_pass.rst) |
-| Static IR drop | 3% (2% top, 1% partition) | scheduler 0.71% VDD, 0.68% VSS (seventh pass, whole run); bank 0.84% (third pass, whole run); top 15.7% VDD, 14.7% VSS with the fifth pass's grid (**missed**). The grid and bumps of 95ca786 are estimated at 1.46% with the partitions' current spread along their pins, and not yet measured | [seventh pass](runs/msc_seventh_pass.rst), [sixth pass](runs/msc_sixth_pass.rst), [fifth pass](runs/msc_fifth_pass.rst) |
-| Spine cuts of the plan | routable | global route of run D (seventh pass): 2,489 overflow after two rounds (M2 1,417, M6 538, M4 499), not yet detail-routed; the fifth pass's detailed route from 4,150 overflow left 1,610 markers (**missed**) | [seventh pass](runs/msc_seventh_pass.rst), [fifth pass](runs/msc_fifth_pass.rst) |
+| Static IR drop | 3% (2% top, 1% partition) | top 5.85% VDD, 4.92% VSS in the whole run of run E, worst under the scheduler, where the check feeds the partition's whole current into one node (**missed**; the sixth pass's estimate with the current spread along the pins was 1.46%); bank passes (whole run, eighth pass); scheduler 0.71% VDD, 0.68% VSS (seventh pass) | [eighth pass](runs/msc_eighth_pass.rst), [sixth pass](runs/msc_sixth_pass.rst) |
+| Spine cuts of the plan | routable | run E (eighth pass): global route 2,489 overflow, detailed route of three rounds left 10,834 markers, most around the memory hub in the spine (x 250 to 350 um, y 100 to 250 um); whole run: 328 shorts (**missed**) | [eighth pass](runs/msc_eighth_pass.rst) |
 
-Found in the third to seventh passes and not yet fixed:
+Found in the third to eighth passes and not yet fixed:
 
-- The bank's detailed route does not converge since the bank is repaired after its global route (5,386 overflow,
-  3,989 markers after nineteen rounds). Its earlier route, repaired after its tree only, left 14 markers.
+- The top's detailed route from 2,489 overflow left 10,834 markers after three rounds (eighth pass); it needs
+  more rounds, or less overflow around the memory hub, before its lvs and drc can pass.
+- The top was built on views of the partitions after their trees. The routed scheduler's clock arrives 21 to 32 ps
+  earlier, so the top misses hold at the scheduler's fill data by up to 46 ps; the top needs building again on
+  the routed partitions' views.
+- Flat timing reads setup -505.4 ps from the intake into the upper banks' request data registers, which the top's
+  whole run on the banks' Liberty does not show; not yet traced.
+- The bank misses setup by 215.8 ps from the fill buffer's read pointer to the data SRAMs' write data, with two of
+  the tree stage's hold cells on the path; the port band in its south-west is 77 to 88% full of cells, nearly 40%
+  of them the tree stage's hold cells (not yet traced to the paths that they serve).
 - The top's remaining overflow lies in the spine, on `bank_fill_data`, `bank_req_wdata` and `bank_rsp_data`, and
   at the partitions' pin edges; the fifth pass's detailed route left its markers at the same places.
 - The partitions' clock trees spread over about 160 ps below their pins, so the latest partition registers miss the
@@ -70,11 +77,11 @@ Found in the third to seventh passes and not yet fixed:
   the taps' leaf trees (third pass).
 - The south-east register groups hang at the far end of the serial clock trunk, which runs up to the spine and back
   down, so their taps can be padded but never brought earlier.
-- The top has been placed with the new power grid (M8 and M9 two-thirds metal) but its drop has not been measured.
-  Sign-off's IR check feeds each partition's current into one node at the centre of its supply pins, which adds
-  about 49 mV under the scheduler (sixth pass analysis).
-- The bank's ECO stage routes every net again, which undid part of its repair in the fifth pass, and the
-  scheduler's ECO stage has no finished route.
+- The top's drop with the new grid reads 5.85% in its whole run, worst under the scheduler. Sign-off's IR check
+  feeds each partition's current into one node at the centre of its supply pins, which adds about 49 mV there
+  (sixth pass analysis); no check of the project's own stands in for it yet.
+- Neither partition's ECO stage was run on its routed database in the eighth pass. The bank's routes every net
+  again, which undid part of its repair in the fifth pass.
 - The bench's check of AGE_PROMOTIONS on the starvation stream rests on its one seed, which passes the row B
   read eight times before it leaves.
 
