@@ -342,4 +342,4 @@ overflowed tiles where no global route was run.
      - -46.1 (FF)
      - 2,489
      - 10,834
-     - TOP_ROW_NOTE
+     - 8,487.1 um2 of top cells, 272.6 mW; SIGNOFF FAIL (constrained only for a stale pending row; macros, routing, ir, drc, lvs, slack, clocks, electrical, levels, record open)

@@ -71,7 +71,39 @@ Top whole run
 -D bank_views=... -D sched_views=...`` (the routed partitions' views of this pass, 6 jobs), with the sign-off files
 of b254eeb.
 
-TOP_WHOLE_RUN
+It took 86 minutes and ends SIGNOFF FAIL: 19 checks pass, constrained fails only because its pending row now has
+nothing to hold (the row is removed), and macros, routing, ir, drc, lvs, slack, clocks, electrical, levels and
+record are open. A first whole run, made beside a detailed-route experiment, was stopped by the system when the
+memory ran out; it had found the lock-up latch listed under its old name, the scan ports' crossings in the
+functional mode unlisted, and the shift mode's bound on ``scan_out[7]``, and the sign-off files were mended
+(b254eeb) before this run.
+
+===========  ===========================================================================================================
+Check        Result
+===========  ===========================================================================================================
+slack        setup -84.2 ps at SS (50 endpoints, ``u_mem_hub/landing_valid[3]`` to ``mreq_data[243]``); hold
+             -26.4 ps at SS, -35.9 ps at TT, -46.1 ps at FF (1,096 endpoints, ``u_sched/fill_data`` into the memory
+             hub's fill registers); shift mode meets setup, its hold as in the functional mode
+routing      11,087 rule violations in 37 kinds, the router's markers
+lvs          328 shorts; among them VDD, VSS, ``ahb_hrdata[27]`` and ``bank_fill_data[113]`` joined in the GDS on
+             M5 at (9.99, 181.98) um, where the database has no metal (not traced)
+drc          12 rules on 378 of 1,887 windows: M5 bends 46,412, M4 spacing 274, M6 bends 97 and spacing 110, M4
+             bends 82, M5 spacing 67, M7 spacing 12, M2 width 2
+ir           5.85% on VDD, 4.92% on VSS (limit 2%), at the scheduler's one current node (279.3, 40.2) um
+clocks       4 clock pins of the reset block's partition reset flops at 117.8 ps of slew at TT (limit 60 ps)
+electrical   1,142 pins over the slew limit at SS (worst 580 ps at the reset synchronizer), 4 over capacitance
+macros       the partitions' LEF of the routed views differs from the tree-stage views that the top was built on
+             in the threshold-voltage layers' obstructions
+levels       the bank's run ends SIGNOFF FAIL and the scheduler's OPEN
+record       no row for the top in ``runs/signoff.csv``
+passing      lock, size, placement, structure, design, equiv, grid, crossings, bench, coverage, rtl, parasitics,
+             power (272.6 mW), corners, gatesim, exceptions, sdc, mutants, goals
+===========  ===========================================================================================================
+
+The hold misses at the scheduler's edge follow from the views: the top's tree and hold repair balanced the
+partition pins to the scheduler's tree-stage view, and the routed view's clock arrives 21 to 32 ps earlier.
+Starting the top on the partitions' tree-stage views carries this risk; the next top is to be built on the routed
+views.
 
 Flat timing and clock targets
 -----------------------------
@@ -170,3 +202,36 @@ The top's final stage and whole run read views written from the routed partition
 ``flow/scripts/views.tcl``, one session a corner, into a folder of their own (the make targets write them after the
 ECO stages, which were not run). The scheduler's routed view gives its tree as 294 to 309 ps at SS (min paths),
 21 to 32 ps earlier than the tree-stage view that run E was built on.
+
+Cell mix and floorplan targets
+------------------------------
+
+``make check-cell-mix`` and ``make check-floorplan-targets`` on the routed databases of the three levels:
+
+============  ======================  =========  ============  ==============================
+Level         Hold buffers            SLVT       Utilization   Plain channels
+============  ======================  =========  ============  ==============================
+bank          8.08% of cell area      8.95%      53.7%         n.a.
+scheduler     4.45%                   6.30%      52.6%         n.a.
+top           14.94% (13,203 cells)   9.16%      n.a.          6 of 15 gaps over 12 um
+============  ======================  =========  ============  ==============================
+
+The top's hold buffers miss the 10% limit. Its repair after the tree inserted 3,858 and the one after the global
+route 314; where the others come from was not traced in this pass. The channels are those of run D: the die's
+margins beside the outer banks (73.6 and 24.5 um) and south of the lower banks (85.4 um) are plain.
+
+Scan shift
+----------
+
+``make check-scan-shift`` on the routed databases of the three levels (27 minutes): every chain flushes with its
+expected length and inversion. Bank 4 chains of 1,505 flops (inverting), scheduler 4 of 2,588, 2,588, 2,588 and
+2,587, top 8 chains of 4,337 (four), 6,925, 6,925, 6,924 and 6,987 flops, 45,109 scan flops in all, chain 7
+ending on the 64 hclk flops behind the lock-up latch. The scan input cones pass on the same netlists.
+
+Not run in this pass
+--------------------
+
+- The ECO stages of both partitions, and therefore the make targets that write the hand-off views after them; the
+  views of this pass were written by hand with the same script.
+- The four-state simulation, which runs on the RTL, ran in CI only.
+- A top built again from synthesis on the routed partitions' views.

@@ -21,10 +21,10 @@ bank and the top to GDS and a whole run for the first time since the fifth pass;
 - Top (eighth pass, run E: run D's tree stage of f627d4e, routed with the files of 03b6b49): hold repair after the
   global route now runs one pass (314 buffers, -6.7 ps estimated), the global route keeps 2,489 overflow, and the
   detailed route was given three rounds so that the pass could reach a GDS: it left 10,834 markers, most of them
-  around the memory hub in the spine. Whole run with the routed partitions' views: TOP_VERDICT Setup misses by
+  around the memory hub in the spine. Whole run with the routed partitions' views (86 minutes): SIGNOFF FAIL, 19 checks pass, constrained fails only on a pending row that now has nothing to hold (removed), and macros, routing, ir, drc, lvs, slack, clocks, electrical, levels and record are open. Setup misses by
   84.2 ps (50 endpoints, memory hub landing to request data), hold by 46.1 ps at FF (1,096 endpoints, the
   scheduler's fill data into the memory hub, since the top was balanced to the scheduler's tree-stage view, whose
-  clock is 21 to 32 ps later than the routed one's), 328 shorts in lvs, 1,142 pins over the slew limit, and static
+  clock is 21 to 32 ps later than the routed one's), 11,087 routing violations and 328 shorts in lvs, 12 layout rules in drc (46,412 M5 bends the most), 1,142 pins over the slew limit, and static
   drop 5.85% (VDD) and 4.92% (VSS) with each partition's current fed into one node. Flat timing across the three
   levels reads setup -505.4 ps at the upper banks' request data and hold -84.6 ps at FF.
 - Bank (eighth pass, repaired after its tree only again, routed with 14 markers after twenty rounds; whole run on
@@ -49,12 +49,12 @@ global-route parasitics: they are estimates. Every open item is listed in [signo
 | Core clock 900 MHz at SS, setup | slack at least 0 | top -84.2 ps (whole run of routed top run E, 50 endpoints; eighth pass, **missed**), flat across the levels -505.4 ps at the upper banks' request data (**missed**); bank -215.8 ps (whole run, routed, before its ECO stage, 592 endpoints, **missed**; eighth pass); scheduler -53.9 ps, whole run of the routed scheduler before its ECO stage (193 port captures, **missed**; seventh pass) | [eighth pass](runs/msc_eighth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
 | Hold at SS and FF | slack at least 0 | top -46.1 ps at FF (whole run, 1,096 endpoints, scheduler fill data into the memory hub; flat -84.6 ps) (**missed**); bank -85.1 ps at FF (whole run, 520 endpoints, **missed**); scheduler passes (whole run, seventh pass) | [eighth pass](runs/msc_eighth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
 | Insertion delay | at most 595 ps | flat timing of the routed levels (eighth pass, SS): top register groups 548 to 663 ps, bank registers up to 371 ps after pins at 272 to 328 ps, scheduler registers 314 to 379 ps after its pin at 163 ps (**missed** at the top's groups and the upper banks) | `make check-flat-timing`, [eighth pass](runs/msc_eighth_pass.rst) |
-| Skew across the core domain | at most 100 ps | each partition's registers spread over about 160 ps below its pin (views of the seventh pass), and the top's own registers over 302 ps (third pass) (**missed**) | [seventh pass](runs/msc_seventh_pass.rst), [third pass](runs/msc_third_pass.rst) |
-| Hold buffers | under 10% of cell area | second pass: bank 7.93% routed, scheduler 8.37% after its ECO | [second pass](runs/msc_second_pass.rst) |
-| Utilization bank / scheduler | 54% / 52% | third pass: bank 55.6% routed before its ECO stage, scheduler 54.5% after global route | [third pass](runs/msc_third_pass.rst) |
-| Plain channels between partitions | at most 12 um | 11.8 um between the bank columns; the die's margins beside the outer banks and south of the lower banks are plain and wider (**missed** by the own check) | [second pass](runs/msc_second_pass.rst) |
-| SLVT share | at most 28% of cells | second pass: bank 8.6%, scheduler 5.9% | [second pass](runs/msc_second_pass.rst) |
-| Scan | every chain flushes | bank 4 chains of 1,505 and scheduler 4 of 2,587 to 2,588; top 8 chains through the partitions in the RTL's order, then the top's flops, 4,337 to 6,987 flops, chain 7 ending on the 64 `hclk` flops behind a lock-up latch (seventh pass, tree-stage netlists of the bank and top, routed scheduler) | `make check-scan-shift`, [seventh pass](runs/msc_seventh_pass.rst) |
+| Skew across the core domain | at most 100 ps | 223 ps across 45,090 sinks of `clk`, flat timing of the routed levels (eighth pass, `make check-clock-targets`), the banks' registers spreading over about 155 ps below their pins (**missed**) | [eighth pass](runs/msc_eighth_pass.rst) |
+| Hold buffers | under 10% of cell area | eighth pass, routed: bank 8.08%, scheduler 4.45% (seventh pass's route), top 14.94% (13,203 cells, **missed**) | `make check-cell-mix`, [eighth pass](runs/msc_eighth_pass.rst) |
+| Utilization bank / scheduler | 54% / 52% | routed: bank 53.7%, scheduler 52.6% (eighth pass) | `make check-floorplan-targets`, [eighth pass](runs/msc_eighth_pass.rst) |
+| Plain channels between partitions | at most 12 um | 11.8 um between the bank columns; the die's margins beside the outer banks (73.6 and 24.5 um) and south of the lower banks (85.4 um) are plain and wider (**missed**; routed top, eighth pass) | `make check-floorplan-targets`, [eighth pass](runs/msc_eighth_pass.rst) |
+| SLVT share | at most 28% of cells | routed: bank 8.95%, scheduler 6.30%, top 9.16% (eighth pass) | `make check-cell-mix`, [eighth pass](runs/msc_eighth_pass.rst) |
+| Scan | every chain flushes | routed levels (eighth pass): bank 4 chains of 1,505, scheduler 4 of 2,587 to 2,588, top 8 chains through the partitions in the RTL's order, then the top's flops, 4,337 to 6,987 flops, chain 7 ending on the 64 `hclk` flops behind a lock-up latch; scan input cones pass | `make check-scan-shift`, [eighth pass](runs/msc_eighth_pass.rst) |
 | Static IR drop | 3% (2% top, 1% partition) | top 5.85% VDD, 4.92% VSS in the whole run of run E, worst under the scheduler, where the check feeds the partition's whole current into one node (**missed**; the sixth pass's estimate with the current spread along the pins was 1.46%); bank passes (whole run, eighth pass); scheduler 0.71% VDD, 0.68% VSS (seventh pass) | [eighth pass](runs/msc_eighth_pass.rst), [sixth pass](runs/msc_sixth_pass.rst) |
 | Spine cuts of the plan | routable | run E (eighth pass): global route 2,489 overflow, detailed route of three rounds left 10,834 markers, most around the memory hub in the spine (x 250 to 350 um, y 100 to 250 um); whole run: 328 shorts (**missed**) | [eighth pass](runs/msc_eighth_pass.rst) |
 
