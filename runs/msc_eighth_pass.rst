@@ -131,8 +131,12 @@ Shift mode, FF                             hold -39.7 ps (TNS -125.2 ps)
 =========================================  ===========================================================
 
 The setup miss at the upper banks' request data is not in the top's whole run (-84.2 ps at the memory hub), which
-times the banks by their Liberty views; it lies on the bank side of the port, where the tree stage's hold cells
-crowd the port band, and was not traced further in this pass.
+times the banks by their Liberty views. Its path (``report_checks`` in a flat session of the same inputs): the
+intake's register launches at 562 ps, two top buffers reach 820 ps, and the next step, to the bank's first cell
+``u_bank1/hold8659`` (a hold cell of the bank's tree stage at its request-data input), takes 1,115 ps; the top's
+buffer ``place18424`` drives 92.2 fF there, a net that reaches both u_bank1 and u_bank3. Two more cells inside the
+bank bring the data to its register at 2,089 ps against 1,584 ps required. Where the 1.1 ns goes (the top's wire,
+the bank's wire from its pin, or the hold cell's input slew) was not traced further in this pass.
 
 The latency budget rows (SS, func): the upper banks' clock pins arrive at 323 and 328 ps and the lower banks' at
 272 and 279 ps (budget 269 ps), the scheduler's at 163 ps (145 ps). Inside the partitions the bank's registers lie
