@@ -317,7 +317,7 @@ overflowed tiles where no global route was run.
      - n.a.
      - 3,858 hold buffers at the tree stage; wire length 1.953 m
    * - `bank routed, eighth pass <msc_eighth_pass.rst>`_
-     - ``msc_bank``, repaired after its tree only, 1a70e14
+     - ``msc_bank``, repaired after its tree only, 03b6b49
      - whole ``signoff run``
      - -215.8
      - -37,700

@@ -21,17 +21,21 @@ bank and the top to GDS and a whole run for the first time since the fifth pass;
 - Top (eighth pass, run E: run D's tree stage of f627d4e, routed with the files of 03b6b49): hold repair after the
   global route now runs one pass (314 buffers, -6.7 ps estimated), the global route keeps 2,489 overflow, and the
   detailed route was given three rounds so that the pass could reach a GDS: it left 10,834 markers, most of them
-  around the memory hub in the spine. Whole run with the routed partitions' views (86 minutes): SIGNOFF FAIL, 19 checks pass, constrained fails only on a pending row that now has nothing to hold (removed), and macros, routing, ir, drc, lvs, slack, clocks, electrical, levels and record are open. Setup misses by
-  84.2 ps (50 endpoints, memory hub landing to request data), hold by 46.1 ps at FF (1,096 endpoints, the
-  scheduler's fill data into the memory hub, since the top was balanced to the scheduler's tree-stage view, whose
-  clock is 21 to 32 ps later than the routed one's), 11,087 routing violations and 328 shorts in lvs, 12 layout rules in drc (46,412 M5 bends the most), 1,142 pins over the slew limit, and static
-  drop 5.85% (VDD) and 4.92% (VSS) with each partition's current fed into one node. Flat timing across the three
-  levels reads setup -505.4 ps at the upper banks' request data and hold -84.6 ps at FF.
-- Bank (eighth pass, repaired after its tree only again, routed with 14 markers after twenty rounds; whole run on
-  the files of 1a70e14): SIGNOFF FAIL, 20 checks pass. drc passes (it fails only because its pending row has
-  nothing left to hold; the row is now removed), 10 routing violations and 4 shorts beside data SRAM 1's pins,
-  setup -215.8 ps (592 endpoints, fill buffer to the data SRAMs' write data), hold -85.1 ps at FF, 813 slew pins.
-  Its ECO stage was not run.
+  around the memory hub in the spine. Whole run with the routed partitions' views and the sign-off files of
+  b254eeb (86 minutes): SIGNOFF FAIL, 19 checks pass, constrained fails only on a pending row that had nothing
+  left to hold (since removed), and macros, routing, ir, drc, lvs, slack, clocks, electrical, levels and record
+  are open. Setup misses by 84.2 ps (50 endpoints, memory hub landing to request data), hold by 46.1 ps at FF
+  (1,096 endpoints, the scheduler's fill data into the memory hub, since the top was balanced to the scheduler's
+  tree-stage view, whose clock is 21 to 32 ps later than the routed one's); 11,087 routing violations, 328 shorts
+  in lvs, 12 layout rules in drc (46,412 M5 bends the most), 1,142 pins over the slew limit, and static drop
+  5.85% (VDD) and 4.92% (VSS) with each partition's current fed into one node. Flat timing across the three
+  levels reads setup -505.4 ps at the upper banks' request data and hold -84.6 ps at FF. Every scan chain of the
+  routed levels flushes.
+- Bank (eighth pass, repaired after its tree only again, routed with 14 markers after twenty rounds; whole run
+  with the sign-off files of 03b6b49): SIGNOFF FAIL, 20 checks pass. drc passes (it failed only because its
+  pending row had nothing left to hold; the row is now removed), 10 routing violations and 4 shorts beside data
+  SRAM 1's pins, setup -215.8 ps (592 endpoints, fill buffer to the data SRAMs' write data), hold -85.1 ps at FF,
+  813 slew pins. Its ECO stage was not run.
 - Scheduler (seventh pass, routed clean; whole run with the sign-off files of c1eb31f): SIGNOFF OPEN, 24 checks
   pass; setup misses by 53.9 ps at 193 port captures of `mc_rsp_data`, 91 pins exceed the slew limit and one clock
   pin its slew limit, and the record differs. Its ECO stage was not run; views of its routed database were written
