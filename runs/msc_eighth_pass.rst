@@ -51,6 +51,12 @@ y \\ x um   0      50     100    150    200    250    300    350
 keep-out, 3,849 shorts, 1,226 spacing, 777 cut spacing; by layer: M2 2,366, M6 2,353, M3 2,136, M4 1,589, M5
 1,175.
 
+.. image:: msc_eighth_pass_top_route.png
+   :alt: routed top run E without its power grid
+
+The picture (``make slice-image`` on run E's final database) shows the routed top without its power grid: the
+memory hub's buses on M6 (cyan) in the spine and on M7 (pink) over the lower banks to the scheduler.
+
 The final stage ran with ``do-finish do-gds`` on the flow's make and the views of the routed partitions of this
 pass (``BANK_VIEWS`` and ``SCHED_VIEWS``), whose GDS the merge takes. The first merge stopped on the scheduler's
 register files, which have no layout: the top now allows every ``fake*`` cell empty, as the partitions do. The
