@@ -108,7 +108,9 @@ named by its plusargs, as listed in the bench entry of ``designs/msc_slice.json`
        buffers and registers.
      - serious
      - Scheduler at the centre of the south band, with about 110 um of top area to its east.
-     - floorplan check of pin sides, top electrical checks at sign-off (planned)
+     - floorplan check of pin sides; top electrical check in the eighth pass's whole run of the routed top
+       (``runs/msc_eighth_pass.rst``): 1,142 pins over the slew limit at SS, the worst at the reset synchronizer
+       and the memory hub's scan enables, 102 of them in the controller port (``u_mc_port``); not met
    * - R11
      - A 70/30 port split used the whole period, so 50 ps of arrival difference gave -39 ps in flat timing
        although each level passed alone.
@@ -170,8 +172,9 @@ named by its plusargs, as listed in the bench entry of ``designs/msc_slice.json`
      - serious
      - The reset synchronizer samples both edges, and every outward valid, ready and credit output is gated
        by its flop output. Revises R8.
-     - ``+test=core_reset`` (passes), four-state simulation ``scripts/xcheck.sh`` in CI (passes). The
-       clock-domain crossing check of a whole sign-off run has not been run at the top (planned)
+     - ``+test=core_reset`` (passes), four-state simulation ``scripts/xcheck.sh`` in CI (passes), and the
+       crossings check of the eighth pass's whole run of the routed top (passes, 11 of 11, with ``rst_n`` listed
+       as a synchronizer crossing in the functional mode)
    * - S5
      - Link requests outstanding when a core reset began had no agreed outcome.
      - serious
