@@ -32,12 +32,25 @@ flat_inputs = MSC_TOP_NETLIST=$(call level_netlist,msc_slice,$(TOP_RESULTS)) \
   MSC_SCHED_SPEF=$(call level_spef,msc_sched,$(SCHED_RESULTS),$(1))
 
 .PHONY: check-all check-flat-timing check-clock-targets check-cell-mix check-floorplan-targets check-xcheck
-.PHONY: check-scan-shift check-cases
+.PHONY: check-scan-shift check-cases check-ir-spread
 
 # The recipes read PIPESTATUS, so they need bash.
 check-all check-flat-timing check-clock-targets check-cell-mix check-floorplan-targets check-scan-shift check-cases: SHELL := /bin/bash
 
-check-all: check-xcheck check-scan-shift check-cell-mix check-floorplan-targets check-clock-targets check-flat-timing
+check-all: check-xcheck check-scan-shift check-cell-mix check-floorplan-targets check-clock-targets check-flat-timing \
+  check-ir-spread
+
+# Static drop of the top with each partition's current spread over the vias that join its supply pins to the top's
+# straps. It stands in for sign-off's ir check, which feeds each partition's whole current into one node (pending row
+# msc_slice:ir). The power comes from the top's sign-off run (its cells) and the partitions' own runs, as sign-off
+# takes it; the feed points from the top's sign-off file.
+CHECK_TOP_POWER ?= $(BUILD)/signoff/msc_slice/power/instances.tsv
+CHECK_BANK_REPORT ?= $(BUILD)/signoff/msc_bank/report.json
+CHECK_SCHED_REPORT ?= $(BUILD)/signoff/msc_sched/report.json
+ir_spread_inputs = --odb $(CHECK_TOP_ODB) --power $(CHECK_TOP_POWER) --bank-report $(CHECK_BANK_REPORT) \
+  --sched-report $(CHECK_SCHED_REPORT) --rc $(CHECK_FLOW_HOME)/platforms/asap7/setRC.tcl
+check-ir-spread:
+	python3 scripts/ir_spread.py $(ir_spread_inputs) --out $(CHECKS)/ir_spread
 
 # flat timing, one session for each mode and corner; every session runs, and any failure fails the target
 check-flat-timing:
@@ -113,6 +126,7 @@ check-cases:
 	  openroad -exit -no_splash -threads 2 scripts/cell_mix.tcl; \
 	expect_fail floorplan_targets env MSC_CASE=tests/cases/floorplan_wide_channel.tcl MSC_ODB=$(CHECK_TOP_ODB) \
 	  openroad -exit -no_splash -threads 2 scripts/floorplan_targets.tcl; \
+	expect_fail ir_spread_centre python3 scripts/ir_spread.py $(ir_spread_inputs) --mode centre --out $(CHECKS)/ir_spread_case; \
 	expect_fail view_input_slew tclsh flow/scripts/view_input_slew.tcl 250 tests/cases/view_input_slew_ns_units.lib; \
 	expect_fail budget sh -c "echo 'source scripts/flat_common.tcl; flat::read_budget tests/cases/plan_budget_missing_row.rst' | tclsh"; \
 	expect_fail flat_parasitics env MSC_MODE=func MSC_CORNER=slow MSC_REPORTS=$(CHECKS)/flat_case FLOW_HOME=$(CHECK_FLOW_HOME) \
