@@ -35,10 +35,11 @@ slice_synth_inputs = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv sdc/msc_slic
 slice_floorplan_inputs = $(SLICE_HASH)/synth.hash $(SLICE_S)/die_area.tcl $(SLICE_S)/post_floorplan.tcl \
   $(SLICE_S)/tracks.tcl flow/scripts/scan_replace.tcl $(SLICE_S)/floorplan.tcl $(SLICE_S)/pdn.tcl $(SLICE_S)/wire_rc.tcl
 slice_place_inputs = $(SLICE_HASH)/floorplan.hash $(SLICE_S)/pins.tcl $(SLICE_S)/regions.tcl $(SLICE_S)/scan_stitch.tcl \
-  $(SLICE_S)/region_buffers.tcl $(SLICE_S)/resize.tcl
+  $(SLICE_S)/region_buffers.tcl $(SLICE_S)/resize.tcl $(SLICE_S)/global_place.tcl
 slice_cts_inputs = $(SLICE_HASH)/place.hash $(SLICE_S)/pre_cts.tcl $(SLICE_S)/clock_trunk.tcl $(SLICE_S)/post_cts.tcl \
-  $(SLICE_S)/clock_trunk_post.tcl $(SLICE_S)/legalize.tcl
-slice_grt_inputs = $(SLICE_HASH)/cts.hash $(SLICE_S)/global_route.tcl flow/scripts/pre_global_route.tcl
+  $(SLICE_S)/clock_trunk_post.tcl $(SLICE_S)/legalize.tcl $(SLICE_S)/hold_repair.tcl
+slice_grt_inputs = $(SLICE_HASH)/cts.hash $(SLICE_S)/global_route.tcl flow/scripts/pre_global_route.tcl \
+  $(SLICE_S)/hold_repair.tcl
 slice_route_inputs = $(SLICE_HASH)/grt.hash
 slice_final_inputs = $(SLICE_HASH)/route.hash $(SLICE_S)/pre_final_report.tcl $(SLICE_S)/layer_rc.tcl \
   $(SLICE_S)/unique_names.tcl $(wildcard $(SLICE_BANK_VIEWS)/msc_bank.gds $(SLICE_SCHED_VIEWS)/msc_sched.gds)

@@ -19,13 +19,15 @@ lassign [outline $bank_lef] bank_width bank_height
 lassign [outline $sched_lef] sched_width sched_height
 
 # Stack the rows
-# The scheduler's band leaves 3.6 um between it and the lower bank row. The spine is 88 um tall. At 68 um the hub's
+# The scheduler's band leaves 3.6 um between it and the lower bank row. The spine is 104 um tall. At 68 um the hub's
 # columns needed 102 to 114% of the spine's horizontal tracks in global routing, since only M2, M4 and M6 run east to
-# west and the partitions block them.
+# west and the partitions block them. At 88 um (second to tenth pass) the global route still overflowed on those
+# layers around the memory hub (tenth pass, run G: M2 2,722, M6 2,219, M4 1,035), with the hub's cells at about 22%
+# of the spine's area there, so the spine gains 16 um (18% more of those tracks).
 set row_height 0.27
 set site_width 0.054
 set band_gap 3.6
-set spine_height 88.0
+set spine_height 104.0
 set stack [expr {$sched_height + $band_gap + 2 * $bank_height + $spine_height}]
 set rows [expr {int(ceil($stack / $row_height - 1e-6))}]
 

@@ -56,7 +56,8 @@ set core_east [ord::dbu_to_microns [$core xMax]]
 # Placing a copy on the routing tracks moves it by up to 0.1 um, so the channel is planned 11.9 um wide to stay within 12 um.
 set channel_width 11.9
 set band_gap 3.6
-set spine_height 88.0
+# as in die_area.tcl
+set spine_height 104.0
 set lower_row [expr {$core_bottom + $sched_height + $band_gap}]
 set upper_row [expr {$lower_row + $bank_height + $spine_height}]
 set west_column [expr {$keepout_x + $keepout_size + 2.0 - $field_start}]

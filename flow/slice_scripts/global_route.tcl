@@ -43,8 +43,10 @@ proc global_route {args} {
 # -12.2 ps in its first pass and then went on inserting and removing buffers at one memory hub landing register
 # (u_mem_hub/g_fill[1].data[209]), without progress on the worst slack or the total, until it was stopped. The
 # endpoints that one pass leaves are those whose setup slack bars a hold buffer; the routed database's ECO takes them.
+# Hold goes in two steps, functional paths first (hold_repair.tcl).
+source [file join [file dirname [file normalize [info script]]] hold_repair.tcl]
 rename repair_timing_helper slice_repair_timing_helper
 proc repair_timing_helper {args} {
   slice_repair_timing_helper -setup {*}$args
-  slice_repair_timing_helper -hold -max_passes 1 {*}$args
+  slice_hold_repair slice_repair_timing_helper -max_passes 1 {*}$args
 }

@@ -17,7 +17,8 @@ report_clock_latency -include_internal_latency
 # the partitions.
 repair_timing_helper -setup
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-if {[catch {repair_timing_helper -hold -max_buffer_percent 20} message]} {
+source [file join [file dirname [info script]] hold_repair.tcl]
+if {[catch {slice_hold_repair repair_timing_helper -max_buffer_percent 20} message]} {
   puts "hold repair stopped: $message"
   report_worst_slack -min
 }

@@ -125,7 +125,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous_net [odb::dbNet_create $block "scan_chain_${chain}_partitions"]
   $partition_pin connect $previous_net
 
-  set ordered [snake $strip $band_height]
+  # The chain runs from the strip's north band to its south band, so that it ends near its scan_out pin on the south
+  # edge. Run from the south, chain 6 ended in the memory hub, and its scan_out path (timed against 40% of the period
+  # in the functional mode) missed setup by 105 ps once the spine was 104 um tall (eleventh pass, run H).
+  set ordered [lreverse [snake $strip $band_height]]
   set previous_net [link_flops $ordered $previous_net]
   set last_flop [lindex $ordered end 0]
 
@@ -139,7 +142,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set box [$last_flop getBBox]
     $latch setLocation [$box xMin] [$box yMin]
     $latch setPlacementStatus PLACED
-    set fabric_order [snake $fabric_flops $band_height]
+    set fabric_order [lreverse [snake $fabric_flops $band_height]]
     set previous_net [link_flops $fabric_order $previous_net]
     set last_flop [lindex $fabric_order end 0]
     puts "scan stitching: chain $chain ends with scan_lockup_clk and [llength $fabric_flops] hclk flops"
@@ -154,3 +157,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $buffer setPlacementStatus PLACED
   puts "scan stitching: chain $chain has [llength $strip] clk flops behind [[$partition_pin getInst] getName]/[[$partition_pin getMTerm] getName]"
 }
+
+# the global placer's target, read by the flow after this hook
+source [file join [file dirname [info script]] global_place.tcl]

@@ -1,0 +1,29 @@
+# Slice hold repair in two steps
+
+# The scan flops' shift paths (QN to the next flop's SI) are the shortest in the top, and with the functional margin of
+# HOLD_SLACK_MARGIN (20 ps) nearly every one took a delay cell: the hold repair after run H's tree (tenth pass's files,
+# eleventh pass) found 9,799 endpoints, half of them SI pins, and the top's hold cells were 14.15% of its cell area in
+# run G (limit under 10%). The functional paths are repaired first with the SI checks disabled, then every path with
+# the smaller margin below, which leaves only shift paths to mend. The sign-off's shift mode times them at 10 ns.
+set ::slice_shift_hold_margin 10
+
+# $repair is the repair procedure to call, the rest its arguments
+proc slice_hold_repair {repair args} {
+  set scan_cells [get_lib_cells */SDFH*]
+  if {![llength $scan_cells]} {
+    error "hold repair: no scan flop cells loaded"
+  }
+  set_disable_timing -from CLK -to SI $scan_cells
+  puts "hold repair: functional paths, margin $::env(HOLD_SLACK_MARGIN) ps, scan inputs left out"
+  set status [catch {$repair -hold {*}$args} result options]
+  unset_disable_timing -from CLK -to SI $scan_cells
+  if {$status} {
+    return -options $options $result
+  }
+  set margin $::env(HOLD_SLACK_MARGIN)
+  set ::env(HOLD_SLACK_MARGIN) $::slice_shift_hold_margin
+  puts "hold repair: every path, margin $::slice_shift_hold_margin ps"
+  set status [catch {$repair -hold {*}$args} result options]
+  set ::env(HOLD_SLACK_MARGIN) $margin
+  return -options $options $result
+}
