@@ -44,6 +44,11 @@ puts "clock tree: [llength $leaves] leaf buffers on the free-running clock"
 if {[llength $::sram_clock_pins] > 0 && [llength $leaves] == 0} {
   error "clock tree: no leaf buffers to feed the SRAM clock pins"
 }
+# The bank's data SRAMs are clocked early, from the level above the leaves' inputs: their write data then meets the
+# SRAM's 50 ps hold time without delay cells. The ninth pass's bank, clocked with its registers, missed setup by
+# 181.6 ps at data SRAM 3's write data, 0.50 ns of which were four delay cells that the hold repair had put between
+# the write-data select and the pin; the data SRAMs' read paths had 243 to 414 ps to spare.
+set early_sram_masters {fakeram_256x128}
 set count 0
 foreach entry $::sram_clock_pins {
   lassign $entry name pin_name
@@ -62,6 +67,19 @@ foreach entry $::sram_clock_pins {
     }
   }
   set parent_net [[$nearest findITerm A] getNet]
+  # An early SRAM takes its buffer's input one level further up the tree.
+  if {[lsearch -exact $early_sram_masters [[$sram getMaster] getName]] >= 0} {
+    set driver ""
+    foreach other [$parent_net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match "*BUF*" [[$driver getMaster] getName]]} {
+      error "clock tree: no buffer drives [$parent_net getName] above $name"
+    }
+    set parent_net [[$driver findITerm A] getNet]
+  }
 
   # buffer outside the SRAM, on the side of its pin
   set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_sram_$count"]
