@@ -22,9 +22,11 @@ add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 
 # Vias
-# The default V8 array breaks the GDS wires, so it gets a wider cut pitch.
+# The default V8 array breaks the GDS wires, so it gets a wider cut pitch. The default V6 cuts of the rails' stacks stand
+# 34 nm apart, and the deck wants 45 (V6.S.1-2-3): the whole run of top run G (eleventh pass) found 11,338 of them at
+# the M7 straps' stacks, so the stack takes the partitions' V6 pitch.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
