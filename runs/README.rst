@@ -406,3 +406,39 @@ overflowed tiles where no global route was run.
      - 4,878
      - 0
      - 4,157.2 um2 of cells, 48.5 mW; routed clean after 12 rounds (55 min); port skew 198 ps; SIGNOFF FAIL (equiv against the ninth pass's netlist; slack, clocks, electrical, mutants, record open)
+   * - `top G whole run <msc_eleventh_pass.rst>`_
+     - top run G (8da25aa), sign-off files of 8094f8d
+     - whole ``signoff run``
+     - +8.4
+     - 0
+     - -12.8 (FF)
+     - n.a.
+     - 10,767
+     - SIGNOFF FAIL, 20 checks pass; 525 shorts in lvs, 19 layout rules in drc (V6 spacing 11,338); ir 5.85% at one node, 1.33% with the partitions' current spread (own check)
+   * - `top H, spine 104 um <msc_eleventh_pass.rst>`_
+     - top from run G's synthesis, spine 104 um, clock gates padded one by one
+     - global route
+     - -86.8 (tree stage)
+     - n.a.
+     - n.a.
+     - 85,802
+     - n.a.
+     - stopped: the placer ran to 9.2% overflow and its wire grew from 1.76 m to 2.92 m; 13,731 buffers in the placement's repair
+   * - `top H2, placer stopped at 20% <msc_eleventh_pass.rst>`_
+     - as run H, placer target 20% overflow, hold in two steps, chains north to south, f9966a0
+     - global route
+     - +10.0 (tree stage)
+     - 0
+     - +10.0 (tree stage)
+     - 60,090
+     - n.a.
+     - stopped: about 50 overflow around the memory hub (run G about 3,700), about 49,000 over the link hub; 6,091 hold cells after the tree (run G 10,023)
+   * - `bank, early data SRAM clocks <msc_eleventh_pass.rst>`_
+     - ``msc_bank`` from the ninth pass's placement, d8ed4c9
+     - whole ``signoff run``
+     - -182.7
+     - -4,434
+     - -79.8 (FF)
+     - 5,577
+     - 2
+     - 4,021.4 um2 of cells; write data slack -7.3 ps at worst (ninth pass -181.6 ps); response queue's select binds; port skew 89.9 ps; 2 shorts; SIGNOFF FAIL, 21 checks pass

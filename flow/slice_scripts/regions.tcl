@@ -90,7 +90,12 @@ proc make_fence {name cells boxes} {
 # had buffered the link port's nets. They stop 6 um short of it, so that the east banks' buses can pass the
 # keep-out in the spine's bands.
 set link_cells [unit_cells {u_intake u_return u_prefetcher}]
-set link_width [expr {[cell_area $link_cells] / $fence_fill / $spine_height}]
+# The link hub is sized for 25% of cells. In the 104 um spine a fence for 30% was 78.5 um wide (92.8 um in the 88 um
+# spine of run G), the global placer's routability mode inflated its cells to a target density of 1.19 there, it
+# stopped at its 20% overflow target (run G's link hub reached 9%), and the first global route of run H2 overflowed
+# by about 49,000 over the link hub (run G: about 400).
+set link_fill 0.25
+set link_width [expr {[cell_area $link_cells] / $link_fill / $spine_height}]
 set link_west [expr {$core_west + 12.0}]
 set link_limit [expr {$keepout_west - 6.0}]
 if {$link_west + $link_width > $link_limit} {
