@@ -364,12 +364,12 @@ Die and regions
 ---------------
 
 The die is derived from the partitions' outlines, stacked from the south: the scheduler, a 3.6 um gap, the
-lower bank row, an 88 um spine and the upper bank row. With the outlines below (scheduler 230.04 x 81.54 um,
-bank 199.8 x 95.04 um) that gives 363.22 um of rows, and one free row at the north and south edges makes a
-die 1,348 rows tall (363.96 um). A die of *n* rows of 0.27 um is 1.4 x *n* x 0.27 um wide, so the 1.4 ratio
-is exact on the site grid: 509.544 x 363.96 um. The monitor keep-out (25 x 25 um, no cells and no routing
+lower bank row, a 104 um spine and the upper bank row. With the outlines below (scheduler 230.04 x 81.54 um,
+bank 199.8 x 95.04 um) that gives 379.22 um of rows, and one free row at the north and south edges makes a
+die 1,407 rows tall (379.89 um). A die of *n* rows of 0.27 um is 1.4 x *n* x 0.27 um wide, so the 1.4 ratio
+is exact on the site grid: 531.846 x 379.89 um. The monitor keep-out (25 x 25 um, no cells and no routing
 below M7) is centred 35% of the width from the west and 60% of the height from the south, so it covers
-x 165.84 to 190.84 and y 205.876 to 230.876 in the spine.
+x 173.646 to 198.646 and y 215.434 to 240.434 in the spine.
 
 .. list-table::
    :header-rows: 1
@@ -379,29 +379,32 @@ x 165.84 to 190.84 and y 205.876 to 230.876 in the spine.
      - Place (um)
      - Content
    * - upper bank row
-     - y 268.45 to 363.49
-     - ``u_bank0`` at x 73.584 (R0), ``u_bank1`` at x 285.21 (MY), ports on their south edges
+     - y 284.45 to 379.49
+     - ``u_bank0`` at x 81.36 (R0), ``u_bank1`` at x 292.986 (MY), ports on their south edges
    * - spine
-     - y 180.45 to 268.45
+     - y 180.45 to 284.45
      - link hub fence at the west end (intake, return network, prefetcher), the keep-out, the memory hub
        fence from 4 um east of the keep-out across the memory fields, and the core clock trunk
    * - lower bank row
      - y 85.41 to 180.45
-     - ``u_bank2`` at x 73.584 (MX), ``u_bank3`` at x 285.21 (R180), ports on their north edges
+     - ``u_bank2`` at x 81.36 (MX), ``u_bank3`` at x 292.986 (R180), ports on their north edges
    * - south band
      - y 0.38 to 81.92
-     - ``u_sched`` at x 164.304 to 394.344, under the channel between the bank columns. AHB-Lite slave,
+     - ``u_sched`` at x 172.08 to 402.12, under the channel between the bank columns. AHB-Lite slave,
        registers, reset synchronizer and clock entry to its west. Controller-port pins, buffers and
        registers to its east.
 
 The west bank column is placed so that the keep-out lies between the banks' link and memory pin fields. The
-channel between the bank columns (x 273.384 to 285.21) is 11.8 um, and the gap between the lower bank row and
+channel between the bank columns (x 281.16 to 292.986) is 11.8 um, and the gap between the lower bank row and
 ``u_sched`` is 3.5 um. Both hold no cells: soft blockages keep the placer's logic out, and from detailed placement on
 hard blockages between the rows' end caps keep repair, hold and tree buffers out too, so the buses cross them on
-their wires alone. The strip east of the bank rows is 24.5 um. The spine was first planned at 60 um and
+their wires alone. The strip east of the bank rows is 39.1 um. The spine was first planned at 60 um and
 raised to 68 um after the first global routes of the top overflowed in the spine. At 68 um the memory hub's
 columns still needed 102 to 114% of the spine's horizontal tracks, because only M2, M4 and M6 run east to west
-at the top and the partitions block them, so the spine is now 88 um, with 29% more of those tracks. The
+at the top and the partitions block them, so the spine was raised to 88 um, with 29% more of those tracks. At
+88 um the global route of the tenth pass's routed top still overflowed by 5,992 on those layers, most of it around
+the memory hub, so since the eleventh pass the spine is 104 um (18% more of those tracks), and the memory hub's
+overflow is gone in the first global routes on it (runs H2 and H3 of the eleventh pass). The
 placements and global routes of the top on the earlier floorplans are recorded in
 ``runs/msc_slice_place_grt.rst`` and ``runs/msc_first_pass.rst``, and on this one in ``runs/msc_second_pass.rst``.
 
@@ -666,10 +669,11 @@ Partitions route on M1 to M6 and the top on M1 to M7.
 Clock plan
 ==========
 
-``clk`` enters on the south edge at die x 152.3 um, west of the scheduler, and rises on M7 to a horizontal
-trunk in the spine (y 193.2 um, between the spine's south edge at y 180.45 and the keep-out). The trunk runs
-east from the link hub to the east banks' pins, at x 446.4 um. Trunk buffers stand at x 152.3, 215.8, 279.3,
-383.3 and 446.4 um. The top drives each partition's ``clk`` pin and its own register groups from the trunk
+``clk`` enters on the south edge at die x 160.1 um, west of the scheduler, and rises on M7 to a horizontal
+trunk in the spine (y 197.9 um, between the spine's south edge at y 180.45 and the keep-out). The trunk runs
+east from the link hub to the east banks' pins, at x 461.4 um. Trunk buffers stand at x 160.1, 223.6, 287.1,
+391.0 and 461.4 um (104 um spine, eleventh pass; with the 88 um spine of runs E to G the trunk ran at y 193.2 um
+from x 152.3 to 446.4 um). The top drives each partition's ``clk`` pin and its own register groups from the trunk
 through taps (link hub, memory hub, south-west and south-east registers, each split into free-running
 registers and clock gates), and each partition builds its own tree. SRAM clock pins are balanced to their
 own partition's flops, not left on a separate macro tree. ``hclk`` has its own small tree in the south-west.
@@ -763,8 +767,9 @@ to sign-off as the grid's power sources, in the ``[power]`` table of ``signoff/m
 straps are 0.16 um pairs every 10.08 um, which block 16 of every 315 M7 tracks and give each cell rail a via
 stack every 10 um. Each rail has a 16 um bump every 60 um across, in rows 50 um apart centred on the die, with
 the VSS bumps 27 um east of the VDD bumps. A bump is fed at three points 8 um apart along its strap, since one
-point alone overstates the drop under the pad. The die of 509.544 x 363.96 um takes seven rows (y 32 to 332 um)
-of 9 VDD and 8 VSS bumps, 63 and 56 in all.
+point alone overstates the drop under the pad. The die of 531.846 x 379.89 um (104 um spine) takes seven rows
+(y 39.9 to 339.9 um) of 9 VDD and 9 VSS bumps, 63 of each. The figures of runs E to G, on the die of 509.544 x
+363.96 um, used seven rows (y 32 to 332 um) of 9 VDD and 8 VSS bumps.
 
 The grid of the fifth pass (M8 and M9 straps 1.6 um wide every 30 um, bumps from 25 um to 275 um up) read 15.7%
 of static drop. With the partitions' current spread along their supply pins it read 8.66%, so the straps, not

@@ -97,19 +97,24 @@ Changes on run G        spine 104 um, gates padded   and: placer stops at 20%   
                         one by one                   overflow, hold in two        25% of cells (30%),
                                                      steps, chains north to       rails' V6 pitch 78 nm
                                                      south
-Global placement        ran to 9.2% overflow; wire   20.0%; 1.75 m; link hub      see below
-                        1.76 m to 2.92 m in its      stopped at 20.0% (target
-                        last 30 iterations           density 1.19 there)
+Global placement        ran to 9.2% overflow; wire   20.0%; 1.75 m; link hub      20%; link hub stopped at
+                        1.76 m to 2.92 m in its      stopped at 20.0% (target     19.8%; 1.87 m after
+                        last 30 iterations           density 1.19 there)          legalization
 Placement's repair      5,944 slew violations,       3,194, 6,702 buffers         3,568, 7,967 buffers
                         13,731 buffers
-Tree stage              setup from -590.7 ps to      setup repaired to +9.96 ps;  see below
-                        -86.8 ps (``scan_out[6]``    6,091 hold cells
+Tree stage              setup from -590.7 ps to      setup repaired to +9.96 ps;  setup +8.5 ps; 6,943 hold
+                        -86.8 ps (``scan_out[6]``    6,091 hold cells             cells (708.5 um2); 22 min
                         from the memory hub);
                         4,040 hold insertions
-First global route      85,802 overflow; stopped     60,090 overflow: about 50    see below
-                                                     around the memory hub
-                                                     (run G about 3,700), about
-                                                     49,000 over the link hub
+First global route      85,802 overflow; stopped     60,090 overflow: about 50    4,576 (M2 119, M4 1,918,
+                                                     around the memory hub        M6 2,532); most at the
+                                                     (run G about 3,700), about   scheduler's north edge
+                                                     49,000 over the link hub     and the lower channel's
+                                                                                  mouth
+Repair after it         n.a.                         n.a.                         slew 746 pins; setup from
+                                                                                  -701.1 to -269.3 ps
+                                                                                  (``u_mem_hub/g_fill[1]``
+                                                                                  data, 19 endpoints)
 ======================  ===========================  ===========================  ===========================
 
 In run G the global placer detected divergence and went back to its state at 19.2% overflow (1.63 m of wire); in
@@ -118,7 +123,27 @@ buffered thousands of long nets. Run H2 stops the placer at 20% overflow (``glob
 each fence's own placement at 20%: the link hub, whose fence at 30% of cells was 78.5 um wide in the taller spine
 (92.8 um in run G), was inflated by the routability mode to a target density of 1.19 and stopped there, and the
 first global route overflowed over it. The memory hub's overflow was gone. Run H3 sizes the link hub's fence for
-25% of cells (9,795 um2, 94.2 um wide).
+25% of cells (9,795 um2, 94.2 um wide, 3ced7bd) and takes the rails' new V6 pitch from its floorplan on.
+
+Run H3's first global route overflows by 4,576, against run G's 5,992; the spine is nearly free:
+
+=========  =====  =====  =====  =====  =====  =====  =====  =====
+y \\ x um   50     100    150    200    250    300    350    400
+=========  =====  =====  =====  =====  =====  =====  =====  =====
+250        0      6      0      2      1      3      3      0
+200        2      10     8      1      166    110    0      0
+150        0      6      0      115    1,649  618    1      0
+100        0      0      53     230    180    0      0      0
+50         0      0      1,180  1,743  1,136  88     87     2
+0          0      0      147    264    264    264    261    6
+=========  =====  =====  =====  =====  =====  =====  =====  =====
+
+(Overflow of run H3's congestion report in 50 um squares by the lower left corner of each gcell.) The overflow has
+moved to the scheduler's north edge (y 50 to 100 um), where the memory hub's request and fill buses drop from M7
+to the scheduler's pins, and to the lower channel's mouth. The repair after the global route then found setup
+missing by 701.1 ps at the memory hub's fill registers of the scheduler's fill data and left -269.3 ps (19
+endpoints), against run G's +0.9 ps: the fill data's routes detour around that overflow. Run H3 was routed in
+detail from this database; see below.
 
 Bank with early data SRAM clocks
 --------------------------------

@@ -15,29 +15,29 @@ review of the plan in [doc/design_review.rst](doc/design_review.rst), and the re
 
 ## Status
 
-The design is **not signed off**. The tenth pass ([runs/msc_tenth_pass.rst](runs/msc_tenth_pass.rst)) closed the
-channels between the partitions to cells, buffered the top's `test_mode` net and built the top again from synthesis
-on the ninth pass's routed bank (run G, through detailed route and GDS). It also built the bank with one copy of its
-write-data selects for each data SRAM; that bank was worse, and the change was reverted. Figures below name their pass.
+The design is **not signed off**. The eleventh pass ([runs/msc_eleventh_pass.rst](runs/msc_eleventh_pass.rst)) made
+the whole sign-off run of top run G, replaced the top's IR figure by a check of the project's own where sign-off's
+model cannot serve the partitions, raised the spine to 104 um with the top's clock gates padded one by one and its
+hold repair split into functional and shift paths (runs H, H2 and H3, not yet routed), and clocked the bank's data
+SRAMs early. Figures below name their pass and run.
 
-- Top (tenth pass, run G, files of 8da25aa): global route 5,992 overflow (run F 6,267), of it 2,363 in gcells of
-  zero capacity (5,840); the three-round detailed route left 10,889 markers (15,362), most in the spine around the
-  memory hub. No whole sign-off run was made on run G; `--only slack,electrical,clocks` reads setup passing at every
-  corner (+8.4 ps at SS), hold -12.8 ps at FF (67 endpoints, the scheduler's fill data), 217 slew pins with no
-  `test_mode` pin among them, and one clock pin at 63.0 ps; `--only routing` reads 10,767 rule violations (run F 15,758). The other sign-off
-  figures below are still run F's.
-- Top (ninth pass, run F: built from synthesis with the files of dcaea2a on the eighth pass's routed partition
-  views, limited to 250 ps at their inputs; whole run with the sign-off files of 7183efc): SIGNOFF FAIL, 20 checks pass;
-  macros fails only on its pending row (the LEF now matches, row removed), and routing, ir, drc, lvs, slack, clocks,
-  electrical, levels and record are open.
-  Setup misses by 26.4 ps (6 endpoints, memory hub landing to request data; run E -84.2 ps), hold passes at SS and
-  misses by 22.8 ps at FF (70 endpoints, the scheduler's fill data; run E -46.1 ps at 1,096), 227 pins over the
-  slew limit (run E 1,142), the worst the partitions' unbuffered `test_mode` pins. The global route kept 6,267
-  overflow, most of it along the lower banks' inner edges beside the channel that carries the scheduler's buses,
-  and the three-round detailed route left 15,362 markers: 15,758 routing violations, 499 shorts in lvs, 12 layout
-  rules in drc. Static drop 5.85% (VDD) and 4.92% (VSS) with each partition's current fed into one node. Flat timing across the three levels: setup into the banks'
-  request data -51.3 ps (eighth pass -505.4 ps), the rest of the setup miss inside the eighth pass's bank (-215.8
-  ps); hold -84.6 ps at FF inside the banks and -44.9 ps at the scheduler's fill data.
+- Top (run G, built in the tenth pass with the files of 8da25aa on the ninth pass's bank views and the eighth
+  pass's scheduler views; whole run with the sign-off files of 8094f8d, eleventh pass): SIGNOFF FAIL, 20 checks
+  pass. crossings failed on an entry that named the last flop of chain 7 in run F; the entry now names every
+  flop of the AHB slave into `scan_out` (f6adc37), and `--only crossings` on run G passes. Open: setup passes at
+  every corner (+8.4 ps at SS), hold misses by 12.8 ps at FF (67 endpoints, the scheduler's fill data into the
+  memory hub); 217 slew pins (worst the scheduler's `mreq_data`, 858 ps); one clock pin at 63.0 ps; 10,767 routing
+  violations, 525 shorts in lvs, 19 layout rules in drc (M5 bends 45,148, V6 spacing 11,338 at the grid's via
+  stacks, now given a wider cut pitch); IR 5.85% (VDD) and 4.92% (VSS) under sign-off's one-node model, which is
+  now a `tool:` row: the project's own check with the partitions' current spread reads 1.33% and 1.70%
+  (`make check-ir-spread`); levels and record. Hold cells 14.15% (`make check-cell-mix`), scan shift of all 8
+  chains passes (`make check-scan-shift`).
+- Top with a 104 um spine (eleventh pass, runs H, H2, H3 from run G's synthesis, files of 3ced7bd for H3): the
+  memory hub's overflow is gone (about 50 in run H2, run G about 3,700), and the tree stage leaves 6,091 to 6,943
+  hold cells (run G 10,023). Run H3's first global route overflows by 4,576 (run G 5,992), now at the scheduler's
+  north edge and the lower channel's mouth, and its repair leaves setup -269.3 ps at the memory hub's fill
+  registers, against run G's +0.9 ps. Run H stopped after its placer spread the cells (85,802 overflow), run H2 after
+  its link hub overflowed (60,090). None is routed and signed off yet.
 - Bank (ninth pass, with the RTL change b8b7530 and the flow of 764ff2f, routed with no marker after seventeen
   rounds; whole run with the sign-off files of dcaea2a): SIGNOFF FAIL, 21 checks pass; routing, lvs and drc pass
   (routing and lvs failed only on their pending rows, now removed). Setup -181.6 ps (342 endpoints, the lookup
@@ -45,11 +45,17 @@ write-data selects for each data SRAM; that bank was worse, and the change was r
   -61.8 ps at FF, 601 slew pins, port registers up to 70.1 ps from the mean. Its ECO stage (repair on
   sign-off's parasitics, every net routed again) left 120 markers after twenty rounds, and its whole run reads
   setup -479.5 ps and 16 shorts, so the base route stands.
+- Bank with early data SRAM clocks (eleventh pass, flow of d8ed4c9, from the ninth pass's placement; whole run with
+  the sign-off files of c7d7aa9): SIGNOFF FAIL, 21 checks pass. The data SRAMs' write data no longer binds
+  (worst -7.3 ps, ninth pass -181.6 ps); setup -182.7 ps at the response queue's select (220 endpoints, TNS
+  -4,434 ps against -11,720 ps), hold -79.8 ps at FF, port skew 89.9 ps, 694 slew pins, 2 shorts left by the
+  router. The ninth pass's bank stays the top's views.
 - Scheduler (seventh pass, routed clean; whole run with the sign-off files of c1eb31f): SIGNOFF OPEN, 24 checks
   pass; setup misses by 53.9 ps at 193 port captures of `mc_rsp_data`, 91 pins exceed the slew limit and one clock
   pin its slew limit, and the record differs. Its ECO stage was not run. The ninth pass's slew repair in the
   partitions' tree stage and the eighth pass's change to the global route hook make its next `make sched-route`
-  run again from its tree stage; that was not run.
+  run again from its tree stage. In the eleventh pass that rebuild's detailed route was killed for memory beside
+  three other runs, and was not run again.
 
 Timing figures rest on the typical-only SRAM views and, unless a run says otherwise, on placement or
 global-route parasitics: they are estimates. Every open item is listed in [signoff/pending](signoff/pending).
@@ -60,47 +66,47 @@ global-route parasitics: they are estimates. Every open item is listed in [signo
 | Read-hit latency, farthest bank | at most 10 cycles | 8 cycles (fd13cef) | bench `+test=workload` |
 | Coverage, lines and branches | at least 90% | 100% at every level; top again at fd13cef | `signoff run --only coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | top 30 and 18; scheduler 27 and 19; bank 24 and 19 (**missed**, the six survivors change nothing at the slice's ports within the specification; seventh pass, c1eb31f) | `signoff run --only mutants` |
-| Core clock 900 MHz at SS, setup | slack at least 0 | top run G +8.4 ps (`--only slack` on routed run G, tenth pass); top -26.4 ps (whole run of routed top run F, 6 endpoints; ninth pass, **missed**), flat across the levels -51.3 ps into u_bank3's request data, -215.8 ps inside the eighth pass's bank (**missed**); bank -181.6 ps (whole run, routed, before its ECO stage, 342 endpoints, **missed**; ninth pass); scheduler -53.9 ps, whole run of the routed scheduler before its ECO stage (193 port captures, **missed**; seventh pass) | [ninth pass](runs/msc_ninth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
-| Hold at SS and FF | slack at least 0 | top run G -12.8 ps at FF (67 endpoints, `--only slack`, tenth pass, **missed**); top -22.8 ps at FF (whole run of run F, 70 endpoints, scheduler fill data into the memory hub; passes at SS; flat -84.6 ps at FF inside the banks, -44.9 ps at the scheduler's fill data) (**missed**); bank -61.8 ps at FF (whole run, 310 endpoints, **missed**; ninth pass); scheduler passes (whole run, seventh pass) | [ninth pass](runs/msc_ninth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
+| Core clock 900 MHz at SS, setup | slack at least 0 | top run G +8.4 ps (whole run of routed run G, eleventh pass); run H3 -269.3 ps at global route (104 um spine, eleventh pass, **missed**); top -26.4 ps (whole run of routed top run F, 6 endpoints; ninth pass), flat across the levels -51.3 ps into u_bank3's request data, -215.8 ps inside the eighth pass's bank (**missed**); bank -181.6 ps (whole run, routed, before its ECO stage, 342 endpoints, **missed**; ninth pass), -182.7 ps with early data SRAM clocks (220 endpoints, eleventh pass, **missed**); scheduler -53.9 ps, whole run of the routed scheduler before its ECO stage (193 port captures, **missed**; seventh pass) | [ninth pass](runs/msc_ninth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
+| Hold at SS and FF | slack at least 0 | top run G -12.8 ps at FF (67 endpoints, whole run, eleventh pass, **missed**); top -22.8 ps at FF (whole run of run F, 70 endpoints, scheduler fill data into the memory hub; passes at SS; flat -84.6 ps at FF inside the banks, -44.9 ps at the scheduler's fill data) (**missed**); bank -61.8 ps at FF (whole run, 310 endpoints, **missed**; ninth pass), -79.8 ps with early data SRAM clocks (eleventh pass); scheduler passes (whole run, seventh pass) | [ninth pass](runs/msc_ninth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
 | Insertion delay | at most 595 ps | flat timing of run F with the eighth pass's routed partitions (ninth pass, SS): latest 718 ps at u_bank3's response queue; bank pins at 285 to 347 ps and their registers 217 to 371 ps after them, scheduler pin at 230 ps, top register groups 559 to 711 ps (**missed**) | `make check-clock-targets`, [ninth pass](runs/msc_ninth_pass.rst) |
 | Skew across the core domain | at most 100 ps | 216 ps across 45,090 sinks of `clk`, flat timing of run F (ninth pass, `make check-clock-targets`), the banks' registers spreading over about 155 ps below their pins (**missed**) | [ninth pass](runs/msc_ninth_pass.rst) |
-| Hold buffers | under 10% of cell area | routed: bank 8.14% (ninth pass), scheduler 4.45% (seventh pass's route), top 14.51% (12,454 cells in run F, **missed**); run G 14.15% (12,309 cells, counted by a script of the tenth pass) | `make check-cell-mix`, [ninth pass](runs/msc_ninth_pass.rst) |
+| Hold buffers | under 10% of cell area | routed: bank 8.14% (ninth pass), scheduler 4.45% (seventh pass's route), top 14.51% (12,454 cells in run F, **missed**); run G 14.15% (12,309 cells, `make check-cell-mix`, eleventh pass, **missed**); runs H2 and H3 after the tree stage 6,091 and 6,943 cells (run G 10,023 there), not routed | `make check-cell-mix`, [ninth pass](runs/msc_ninth_pass.rst) |
 | Utilization bank / scheduler | 54% / 52% | routed: bank 53.9% (ninth pass), scheduler 52.6% (seventh pass's route) | `make check-floorplan-targets`, [ninth pass](runs/msc_ninth_pass.rst) |
 | Plain channels between partitions | at most 12 um | 11.8 um between the bank columns; the die's margins beside the outer banks (73.6 and 24.5 um) and south of the lower banks (85.4 um) are plain and wider (**missed**; routed top run F, ninth pass) | `make check-floorplan-targets`, [ninth pass](runs/msc_ninth_pass.rst) |
 | SLVT share | at most 28% of cells | routed: bank 8.57%, top 8.91% (ninth pass), scheduler 6.30% (seventh pass's route) | `make check-cell-mix`, [ninth pass](runs/msc_ninth_pass.rst) |
-| Scan | every chain flushes | routed levels (tenth pass, on the ninth pass's bank, the seventh pass's scheduler and top run F; not run on run G): bank 4 chains of 1,505, scheduler 4 of 2,587 to 2,588, top 8 chains through the partitions in the RTL's order, then the top's flops, 4,337 to 6,987 flops, chain 7 ending on the 64 `hclk` flops behind a lock-up latch; scan input cones pass | `make check-scan-shift`, [tenth pass](runs/msc_tenth_pass.rst) |
-| Static IR drop | 3% (2% top, 1% partition) | top 5.85% VDD, 4.92% VSS in the whole run of run F, worst under the scheduler, where the check feeds the partition's whole current into one node (**missed**; the sixth pass's estimate with the current spread along the pins was 1.46%); bank passes (whole run, ninth pass); scheduler 0.71% VDD, 0.68% VSS (seventh pass) | [ninth pass](runs/msc_ninth_pass.rst), [sixth pass](runs/msc_sixth_pass.rst) |
-| Spine cuts of the plan | routable | run G (tenth pass): global route 5,992 overflow, detailed route of three rounds left 10,889 markers, most in the spine around the memory hub (x 250 to 350 um, y 150 to 300 um) (**missed**); run F's whole run: 499 shorts | [tenth pass](runs/msc_tenth_pass.rst) |
+| Scan | every chain flushes | routed levels (eleventh pass, on the ninth pass's bank, the seventh pass's scheduler and top run G; tenth pass on run F): bank 4 chains of 1,505, scheduler 4 of 2,587 to 2,588, top 8 chains through the partitions in the RTL's order, then the top's flops, 4,337 to 6,987 flops, chain 7 ending on the 64 `hclk` flops behind a lock-up latch; scan input cones pass | `make check-scan-shift`, [tenth pass](runs/msc_tenth_pass.rst) |
+| Static IR drop | 3% (2% top, 1% partition) | top run G: 5.85% VDD, 4.92% VSS in its whole run under sign-off's one node for each partition (pending `tool:` row); 1.33% VDD, 1.70% VSS with each partition's current spread over its supply vias (`make check-ir-spread`, eleventh pass), which stands in; bank passes (whole run, ninth pass); scheduler 0.71% VDD, 0.68% VSS (seventh pass) | [eleventh pass](runs/msc_eleventh_pass.rst), [ninth pass](runs/msc_ninth_pass.rst) |
+| Spine cuts of the plan | routable | run G (tenth pass): global route 5,992 overflow, detailed route of three rounds left 10,889 markers, most in the spine around the memory hub (x 250 to 350 um, y 150 to 300 um), 525 shorts in its whole run (**missed**); run H3 with a 104 um spine (eleventh pass): first global route 4,576 overflow, nearly none in the spine, most at the scheduler's north edge (**missed**) | [tenth pass](runs/msc_tenth_pass.rst), [eleventh pass](runs/msc_eleventh_pass.rst) |
 
-Found in the third to tenth passes and not yet fixed:
+Found in the third to eleventh passes and not yet fixed:
 
-- The top's global route keeps 5,992 overflow (tenth pass, run G), now mostly in the spine around the memory hub,
-  where the cells moved out of the closed channels went; its three-round detailed route left 10,889 markers there
-  and at the lower banks' top edges beside the channel's mouth.
-- The partitions' `test_mode` pins saw up to 2.13 ns of transition in run F. Run G buffers the net in the placement
-  stage's repair, and its electrical check lists no `test_mode` pin; the scheduler's `mreq_data` pins now lead the
-  217 slew misses (858 ps).
-- The bank misses setup by 181.6 ps on the lookup entry's select of the write data, whose buffer tree spans the
-  four data SRAMs, through three of the tree stage's hold cells; its slew misses (601) lie mostly at the response
-  queue's registers. Its ECO stage routes every net again; in this pass that route did not converge
-  (120 markers after twenty rounds, 2 h 36 min), and sign-off read its setup 426 ps worse than the flow's
-  extraction (not traced). One copy of the selects for each data SRAM (tenth pass) did not shorten the slot's select
-  tree, and that build's SRAM clock branch came 109 ps late, so hold and port skew got worse; it was reverted.
-- The scheduler's fill data misses hold at the memory hub by 22.8 ps (whole run) to 44.9 ps (flat) at FF, and the
-  tree stage's hold repair of the top places 10,170 delay cells, mostly against the scheduler's responses at the
-  controller port (14.51% of the top's cell area).
+- Run G's routed top (88 um spine) keeps 10,889 markers, most in the spine around the memory hub. With a 104 um
+  spine (eleventh pass) that overflow is gone, but run H3's first global route overflows by 4,576 at the
+  scheduler's north edge and the lower channel's mouth, and the scheduler's fill data into the memory hub then
+  detours: setup -269.3 ps after the repair at global route (run G +0.9 ps). The placement's repair of runs H2 and
+  H3 inserted 6,702 and 7,967 buffers against run G's 7, which was not traced.
+- The global placer with the 104 um spine spread the cells over the die in its last iterations (run H); stopped at
+  20% overflow it also stops each fence at 20%, which needed the link hub's fence enlarged (runs H2 and H3).
+- The scheduler's `mreq_data` pins lead the top's 217 slew misses (858 ps).
+- The bank's write data no longer binds with early data SRAM clocks (eleventh pass); its worst path is now the
+  response queue's select from the fill buffer's read pointer (-182.7 ps), whose D pins see up to 1.02 ns and whose
+  registers are clocked 90 ps after the mean (port skew 89.9 ps, and shift hold -79.8 ps into them at FF). The
+  tenth pass's read-pointer copies shortened that select from 541 to 187 ps and are the next change. The bank's ECO
+  stage routed every net again and did not converge in the ninth pass.
+- The scheduler's fill data misses hold at the memory hub by 12.8 ps at FF in run G's whole run. Most of the top's
+  hold cells mend shift paths: run H2's tree stage mended 1,980 functional endpoints with 124 insertions and then
+  4,105 shift endpoints with 4,098, at a margin of 10 ps.
 - The partitions' clock trees spread over about 160 ps below their pins, so the latest partition registers miss the
   595 ps insertion limit and the core domain misses its skew limit; the top's register groups arrive at 559 to
-  711 ps against their 539 ps budget.
+  711 ps against their 539 ps budget (run F's flat timing).
 - The south-east register groups hang at the far end of the serial clock trunk, which runs up to the spine and back
   down, so their taps can be padded but never brought earlier.
-- The top's drop reads 5.85% in its whole run, worst under the scheduler. Sign-off's IR check feeds each partition's
-  current into one node at the centre of its supply pins, which adds about 49 mV there (sixth pass analysis); no
-  check of the project's own stands in for it yet.
-- lvs on the top joins VDD, VSS and two signal nets at (9.99, 181.98) um on M5 in both runs E and F, where the
+- Sign-off's IR check feeds each partition's current into one node (pending `tool:` row); the project's own check
+  stands in. Current density is not checked.
+- lvs on the top joins VDD, VSS and two signal nets at (9.99, 181.98) um on M5 in runs E, F and G, where the
   GDS's metal is the enclosure of the grid's VIA45 on a VDD stack, wider than the database's; not traced further.
-- The scheduler's ECO stage was not run, and the scheduler's tree and route stages are out of date with the
-  partitions' flow scripts.
+- The scheduler's rebuild, its ECO stage and its views by `make` were not run; the top uses the eighth pass's
+  scheduler views (hand-limited at their inputs).
 - The bench's check of AGE_PROMOTIONS on the starvation stream rests on its one seed, which passes the row B
   read eight times before it leaves.
 
@@ -113,8 +119,8 @@ the bank, with no change to any SRAM access. A third, one copy of the bank's sel
 was built, found worse and reverted (63c1952). AGE_PROMOTIONS now counts, as the RTL does, each issue that promotes entries once, and the
 bench checks it. The partitions' outlines at the freeze are 199.8 x 95.04 um (bank) and 230.04 x 81.54 um
 (scheduler), derived in [doc/plan.rst](doc/plan.rst) ("Outlines at RTL freeze"). The die was 481.572 x 343.98 um
-at the freeze and is 509.544 x 363.96 um since the spine was raised to 88 um in the second pass ("Die and
-regions"). After the freeze an RTL change needs a reason from a report, a review or a failing test.
+at the freeze, 509.544 x 363.96 um once the spine was raised to 88 um in the second pass, and is 531.846 x 379.89 um
+with the 104 um spine of the eleventh pass ("Die and regions"). After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
 Synthesis gave 20,242 cells for the bank, 43,617 for the scheduler at `ROQ_DEPTH` 16 and about 26,900 for
 the top's own logic, against the plan's 20,000, 20,000 and 13,000. The scheduler's excess is storage that
