@@ -442,3 +442,12 @@ overflowed tiles where no global route was run.
      - 5,577
      - 2
      - 4,021.4 um2 of cells; write data slack -7.3 ps at worst (ninth pass -181.6 ps); response queue's select binds; port skew 89.9 ps; 2 shorts; SIGNOFF FAIL, 21 checks pass
+   * - `top H3, link hub fence at 25% <msc_eleventh_pass.rst>`_
+     - as run H2, link hub fence for 25% of cells, rails' V6 pitch 78 nm, 3ced7bd
+     - global route with repair (not finished)
+     - -269.3 (global route)
+     - -1,484 (global route)
+     - -13.1 (estimate)
+     - 4,576
+     - n.a.
+     - 6,943 hold cells after the tree; overflow at the scheduler's north edge; the hold repair at global route took 61 min for its functional step and was still running when the pass ended

@@ -142,8 +142,9 @@ y \\ x um   50     100    150    200    250    300    350    400
 moved to the scheduler's north edge (y 50 to 100 um), where the memory hub's request and fill buses drop from M7
 to the scheduler's pins, and to the lower channel's mouth. The repair after the global route then found setup
 missing by 701.1 ps at the memory hub's fill registers of the scheduler's fill data and left -269.3 ps (19
-endpoints), against run G's +0.9 ps: the fill data's routes detour around that overflow. Run H3 was routed in
-detail from this database; see below.
+endpoints), against run G's +0.9 ps: the fill data's routes detour around that overflow. The stage's hold repair
+then took 61 minutes for the functional paths (53 insertions, -13.1 ps left at ``u_mem_hub/g_fill[0].data[240]``,
+whose setup bars more) and was still mending the shift paths when the pass ended; run H3 has no detailed route.
 
 Bank with early data SRAM clocks
 --------------------------------

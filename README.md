@@ -143,7 +143,9 @@ layout pictures), and the `signoff` command, which is the project's sign-off and
 | `make slice-synth` to `make slice-final` | the top through each ORFS stage, each stage run again only when the content of its inputs changes, on the delivered partition views (`make slice-views` writes views of placed partitions until then) |
 | `make slice-handoff` | the top's hand-off views under `build/views/msc_slice`: Liberty at each corner (one session each, inputs limited to 250 ps of transition), abstract, GDS, netlist, SPEF and constraints |
 | `make signoff` | every level to GDS and its hand-off views, a whole `signoff run` at each level (partitions first), then `make check-all`; not yet run end to end |
-| `make check-all` | the checks beside sign-off (flat timing, clock targets, cell mix, floorplan targets, four-state and scan shift simulation, and the scan input cones that the functional mode's false path from `scan_in` rests on) |
+| `make check-all` | the checks beside sign-off (flat timing, clock targets, cell mix, floorplan targets, four-state and scan shift simulation, the scan input cones that the functional mode's false path from `scan_in` rests on, and the top's static drop with the partitions' current spread) |
+| `make check-ir-spread` | the top's static drop with each partition's current spread over the vias that join its supply pins to the top's straps; it stands in for sign-off's ir check at the top, whose one node for each partition is a pending `tool:` row, and reads the power of the top's and the partitions' sign-off runs |
+| `make check-cases` | each own check on a bad input, which it must fail |
 | `scripts/bumps.py WIDTH HEIGHT` | writes the bump array into `signoff/msc_slice.toml` after a die change |
 
 `make ci` runs `signoff lock`; `signoff run --only lock,design,bench,coverage,mutants` at each level;
