@@ -146,6 +146,12 @@ endpoints), against run G's +0.9 ps: the fill data's routes detour around that o
 then took 61 minutes for the functional paths (53 insertions, -13.1 ps left at ``u_mem_hub/g_fill[0].data[240]``,
 whose setup bars more) and was still mending the shift paths when the pass ended; run H3 has no detailed route.
 
+.. image:: msc_eleventh_pass_top_h3_cts.png
+   :alt: floorplan of top run H3 with the 104 um spine after its tree stage
+
+The picture (``flow/scripts/layout_image.tcl`` on run H3's tree-stage database) shows the floorplan with the 104 um
+spine; the cells are too small to show at this scale, and no wire is routed yet.
+
 Bank with early data SRAM clocks
 --------------------------------
 
