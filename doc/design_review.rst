@@ -39,7 +39,11 @@ named by its plusargs, as listed in the bench entry of ``designs/msc_slice.json`
        after the tree stage overflows 2,489 after two rounds (M2 1,417, M6 538, M4 499); not yet detail-routed.
        Eighth pass, top run E (``runs/msc_eighth_pass.rst``): from 2,489 overflow, three rounds of detailed
        route left 10,834 markers, most of them around the memory hub (x 250 to 350 um, y 100 to 250 um), and
-       the whole run found 328 shorts, so the fix is still not shown.
+       the whole run found 328 shorts, so the fix is still not shown. Eleventh pass
+       (``runs/msc_eleventh_pass.rst``): run G's whole run (88 um spine, tenth pass's route) finds 525 shorts,
+       most around the memory hub; with a 104 um spine the first global route of run H3 overflows 4,576, nearly
+       none in the spine and most at the scheduler's north edge, where the memory hub's buses drop from M7; not
+       yet detail-routed, so the fix is still not shown.
    * - R2
      - With registered valid and ready, ready arrived two edges late. A bank sent a response that the top
        could not hold when ``lk_rsp_ready`` fell, so it was lost or sent twice.
