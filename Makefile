@@ -20,7 +20,8 @@ all: bank sched
 design_files = designs/$(1).json $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" designs/$(1).json)
 
 # stage inputs
-synth_inputs = $(call design_files,$(1)) sdc/$(1)_func.sdc flow/$(1)/config.mk
+synth_inputs = $(call design_files,$(1)) sdc/$(1)_func.sdc flow/$(1)/config.mk \
+  $(if $(filter msc_bank,$(1)),flow/scripts/synth_keep_copies.tcl)
 floorplan_inputs = $(BUILD)/$(1)/synth.hash flow/scripts/macro_place_$(2).tcl flow/scripts/scan_replace.tcl flow/scripts/pdn.tcl flow/scripts/tracks.tcl flow/scripts/post_floorplan.tcl
 place_inputs = $(BUILD)/$(1)/floorplan.hash flow/scripts/scan_stitch.tcl flow/scripts/pins_common.tcl flow/scripts/pins_$(2).tcl \
   flow/scripts/port_registers.tcl flow/scripts/port_registers_release.tcl flow/scripts/pre_global_place.tcl \

@@ -22,6 +22,7 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_CANONICALIZE_TCL = $(MSC_SCRIPTS)/synth_keep_copies.tcl
 
 # floorplan
 # Cells, tree and hold buffers came to about 4,300 um2 after the first clock tree. With the SRAMs' 5,969 um2 an

@@ -30,7 +30,26 @@ module msc_bank_fill_buffer
 
   assign head_valid = occupied[read_pointer];
   assign head_id = id[read_pointer];
-  assign head_data = data[read_pointer];
+
+  // select the head's data by a copy of the read pointer for each quarter of the line
+  // One pointer selected all 512 bits in the routed bank: its select reached the response queue's registers at up to
+  // 1.02 ns of transition (eleventh pass, setup -182.7 ps at 220 endpoints). Each copy toggles with read_pointer, so
+  // the head is the same. Synthesis would merge the equal copies, so the flow keeps them
+  // (flow/scripts/synth_keep_copies.tcl).
+  localparam int QUARTER_BITS = LINE_BITS / 4;
+  for (genvar k = 0; k < 4; k++) begin : g_head
+    logic pointer_copy;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        pointer_copy <= 1'b0;
+      end else if (pop) begin
+        pointer_copy <= ~pointer_copy;
+      end
+    end
+
+    assign head_data[k*QUARTER_BITS +: QUARTER_BITS] = data[pointer_copy][k*QUARTER_BITS +: QUARTER_BITS];
+  end
 
   // advance the pointers
   always_ff @(posedge clk) begin
