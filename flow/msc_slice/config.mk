@@ -116,11 +116,8 @@ export SKIP_ANTENNA_REPAIR = 1
 # over 20 minutes on the unbuffered scan enable (10,697 pins), whose wires it merges shape by shape, and the routed
 # database was saved from the running session. The flow's last antenna check after the route still runs.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# Three rounds, with the router's marker report after each one. At placement density 0.30 the first round left
-# 31,591 markers and the second 7,952, each in about 57 minutes on 10 threads at up to 29.7 GB (fifth pass); the
-# fourth round took the markers to 1,610. The ninth pass's three rounds took about 25 minutes each on 8 threads. The
-# markers that the rounds leave are listed as they come.
-export DETAILED_ROUTE_ARGS = -droute_end_iter 2 -drc_report_iter_step 1 -verbose 1
+# The router's rounds are set in the route stage's hook, so that a change reruns that stage only.
+export PRE_DETAIL_ROUTE_TCL = $(SLICE_SCRIPTS)/detail_route.tcl
 export PRE_FINAL_REPORT_TCL = $(SLICE_SCRIPTS)/pre_final_report.tcl
 export SKIP_REPORT_METRICS = 1
 # Keep the database of a global route that overflows, so that its congestion can be studied.
