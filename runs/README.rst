@@ -451,3 +451,21 @@ overflowed tiles where no global route was run.
      - 4,576
      - n.a.
      - 6,943 hold cells after the tree; overflow at the scheduler's north edge; the hold repair at global route took 61 min for its functional step and was still running when the pass ended
+   * - `top I, second timing round at 30% <msc_twelfth_pass.rst>`_
+     - top from run H3's synthesis and floorplan, 704f39f, ninth pass's bank views, eighth pass's scheduler views
+     - detailed route, whole ``signoff run`` (not finished)
+     - -68.4 (whole run)
+     - n.a.
+     - -36.7 (FF)
+     - 1,159
+     - 675
+     - 9,247 hold cells (8.99%); detailed route six rounds, 72 min on 10 threads, 28.6 GB; 456 markers on two nets across the scheduler; whole run: 17 checks pass, lvs 10 shorts, routing, drc, levels and record not reported when the machine was replaced
+   * - `bank, read-pointer copies <msc_twelfth_pass.rst>`_
+     - ``msc_bank`` from synthesis, 4bf6792
+     - whole ``signoff run``
+     - -88.6
+     - -7,093
+     - -96.0 (FF)
+     - n.a.
+     - 27
+     - 3,993.6 um2 of cells; port skew 125.6 ps; 556 slew pins; 16 shorts between data SRAMs 0 and 1; SIGNOFF FAIL, 21 checks pass

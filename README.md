@@ -7,7 +7,7 @@ the memory hub and an AHB-Lite register slave. It places two hardened partitions
 (four copies, each with four 64x28 tag SRAMs and four 256x128 data SRAMs) and the scheduler `msc_sched`
 (a reorder queue and a 64-line write buffer in eight 64x64 register files).
 
-![The routed top without its power grid: four bank copies, the scheduler, the spine with the memory hub's buses on M6 and M7 (run: tenth pass, top run G, 10,889 markers left)](runs/msc_tenth_pass_top_route.png)
+![The routed top without its power grid: four bank copies, the scheduler, the spine with the memory hub's buses on M6 and M7 (run: twelfth pass, top run I, 675 markers left)](runs/msc_twelfth_pass_top_route.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst), the
 review of the plan in [doc/design_review.rst](doc/design_review.rst), and the record of runs in
@@ -15,7 +15,10 @@ review of the plan in [doc/design_review.rst](doc/design_review.rst), and the re
 
 ## Status
 
-The design is **not signed off**. The eleventh pass ([runs/msc_eleventh_pass.rst](runs/msc_eleventh_pass.rst)) made
+The design is **not signed off**. The twelfth pass ([runs/msc_twelfth_pass.rst](runs/msc_twelfth_pass.rst)) routed
+the top on the 104 um spine for the first time (run I, 675 markers left) and built the bank from synthesis with
+copies of the fill buffer's read pointer (setup -88.6 ps, was -182.7 ps); run I's whole sign-off run had not ended
+when the machine that held it was replaced, so its verdict was not read. The eleventh pass ([runs/msc_eleventh_pass.rst](runs/msc_eleventh_pass.rst)) made
 the whole sign-off run of top run G, replaced the top's IR figure by a check of the project's own where sign-off's
 model cannot serve the partitions, raised the spine to 104 um with the top's clock gates padded one by one and its
 hold repair split into functional and shift paths (runs H, H2 and H3, not yet routed), and clocked the bank's data
@@ -32,6 +35,14 @@ SRAMs early. Figures below name their pass and run.
   now a `tool:` row: the project's own check with the partitions' current spread reads 1.33% and 1.70%
   (`make check-ir-spread`); levels and record. Hold cells 14.15% (`make check-cell-mix`), scan shift of all 8
   chains passes (`make check-scan-shift`).
+- Top run I (twelfth pass, files of 704f39f from run H3's synthesis and floorplan, on the ninth pass's bank views and
+  the eighth pass's scheduler views): the placer's second timing-driven round at 30% overflow kept 4,837 buffers in
+  the placement, the first global route overflowed by 1,159 (run H3 4,576), and six rounds of detailed route left 675
+  markers, 456 of them on two south-band nets (a core reset branch to the controller port and `parity_flip[3]`) that
+  the router took across the scheduler on M6. Its whole run passed 17 checks before the machine was replaced; open
+  when it stopped: setup -68.4 ps at SS (37 endpoints) and -249.7 ps at the output `mc_slice_ready` through that reset
+  branch, hold -36.7 ps at FF, 122 slew pins, 3 clock pins, lvs 10 shorts, ir (`tool:` row, 6.54% at one node);
+  routing, drc, levels and record had not reported. Hold cells 8.99% and all 8 chains flush (own checks).
 - Top with a 104 um spine (eleventh pass, runs H, H2, H3 from run G's synthesis, files of 3ced7bd for H3): the
   memory hub's overflow is gone (about 50 in run H2, run G about 3,700), and the tree stage leaves 6,091 to 6,943
   hold cells (run G 10,023). Run H3's first global route overflows by 4,576 (run G 5,992), now at the scheduler's
@@ -45,6 +56,10 @@ SRAMs early. Figures below name their pass and run.
   -61.8 ps at FF, 601 slew pins, port registers up to 70.1 ps from the mean. Its ECO stage (repair on
   sign-off's parasitics, every net routed again) left 120 markers after twenty rounds, and its whole run reads
   setup -479.5 ps and 16 shorts, so the base route stands.
+- Bank with read-pointer copies (twelfth pass, 4bf6792, from synthesis; whole run with the sign-off files of 704f39f):
+  SIGNOFF FAIL, 21 checks pass. Setup -88.6 ps (227 endpoints, the tag pipeline into the response queue), output
+  setup -62.1 ps, hold -96.0 ps at FF, port skew 125.6 ps, 556 slew pins, and 27 router markers with 8 shorts in lvs
+  between data SRAMs 0 and 1. The ninth pass's bank stayed run I's views.
 - Bank with early data SRAM clocks (eleventh pass, flow of d8ed4c9, from the ninth pass's placement; whole run with
   the sign-off files of c7d7aa9): SIGNOFF FAIL, 21 checks pass. The data SRAMs' write data no longer binds
   (worst -7.3 ps, ninth pass -181.6 ps); setup -182.7 ps at the response queue's select (220 endpoints, TNS
@@ -66,19 +81,24 @@ global-route parasitics: they are estimates. Every open item is listed in [signo
 | Read-hit latency, farthest bank | at most 10 cycles | 8 cycles (fd13cef) | bench `+test=workload` |
 | Coverage, lines and branches | at least 90% | 100% at every level; top again at fd13cef | `signoff run --only coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | top 30 and 18; scheduler 27 and 19; bank 24 and 19 (**missed**, the six survivors change nothing at the slice's ports within the specification; seventh pass, c1eb31f) | `signoff run --only mutants` |
-| Core clock 900 MHz at SS, setup | slack at least 0 | top run G +8.4 ps (whole run of routed run G, eleventh pass); run H3 -269.3 ps at global route (104 um spine, eleventh pass, **missed**); top -26.4 ps (whole run of routed top run F, 6 endpoints; ninth pass), flat across the levels -51.3 ps into u_bank3's request data, -215.8 ps inside the eighth pass's bank (**missed**); bank -181.6 ps (whole run, routed, before its ECO stage, 342 endpoints, **missed**; ninth pass), -182.7 ps with early data SRAM clocks (220 endpoints, eleventh pass, **missed**); scheduler -53.9 ps, whole run of the routed scheduler before its ECO stage (193 port captures, **missed**; seventh pass) | [ninth pass](runs/msc_ninth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
-| Hold at SS and FF | slack at least 0 | top run G -12.8 ps at FF (67 endpoints, whole run, eleventh pass, **missed**); top -22.8 ps at FF (whole run of run F, 70 endpoints, scheduler fill data into the memory hub; passes at SS; flat -84.6 ps at FF inside the banks, -44.9 ps at the scheduler's fill data) (**missed**); bank -61.8 ps at FF (whole run, 310 endpoints, **missed**; ninth pass), -79.8 ps with early data SRAM clocks (eleventh pass); scheduler passes (whole run, seventh pass) | [ninth pass](runs/msc_ninth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
+| Core clock 900 MHz at SS, setup | slack at least 0 | top run I -68.4 ps (37 endpoints) and -249.7 ps at `mc_slice_ready` (whole run, not finished, twelfth pass, **missed**); bank -88.6 ps with read-pointer copies (whole run, twelfth pass, **missed**); top run G +8.4 ps (whole run of routed run G, eleventh pass); run H3 -269.3 ps at global route (104 um spine, eleventh pass, **missed**); top -26.4 ps (whole run of routed top run F, 6 endpoints; ninth pass), flat across the levels -51.3 ps into u_bank3's request data, -215.8 ps inside the eighth pass's bank (**missed**); bank -181.6 ps (whole run, routed, before its ECO stage, 342 endpoints, **missed**; ninth pass), -182.7 ps with early data SRAM clocks (220 endpoints, eleventh pass, **missed**); scheduler -53.9 ps, whole run of the routed scheduler before its ECO stage (193 port captures, **missed**; seventh pass) | [ninth pass](runs/msc_ninth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
+| Hold at SS and FF | slack at least 0 | top run I -36.7 ps at FF (60 endpoints, whole run, twelfth pass, **missed**); bank -96.0 ps at FF (twelfth pass, **missed**); top run G -12.8 ps at FF (67 endpoints, whole run, eleventh pass, **missed**); top -22.8 ps at FF (whole run of run F, 70 endpoints, scheduler fill data into the memory hub; passes at SS; flat -84.6 ps at FF inside the banks, -44.9 ps at the scheduler's fill data) (**missed**); bank -61.8 ps at FF (whole run, 310 endpoints, **missed**; ninth pass), -79.8 ps with early data SRAM clocks (eleventh pass); scheduler passes (whole run, seventh pass) | [ninth pass](runs/msc_ninth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
 | Insertion delay | at most 595 ps | flat timing of run F with the eighth pass's routed partitions (ninth pass, SS): latest 718 ps at u_bank3's response queue; bank pins at 285 to 347 ps and their registers 217 to 371 ps after them, scheduler pin at 230 ps, top register groups 559 to 711 ps (**missed**) | `make check-clock-targets`, [ninth pass](runs/msc_ninth_pass.rst) |
 | Skew across the core domain | at most 100 ps | 216 ps across 45,090 sinks of `clk`, flat timing of run F (ninth pass, `make check-clock-targets`), the banks' registers spreading over about 155 ps below their pins (**missed**) | [ninth pass](runs/msc_ninth_pass.rst) |
-| Hold buffers | under 10% of cell area | routed: bank 8.14% (ninth pass), scheduler 4.45% (seventh pass's route), top 14.51% (12,454 cells in run F, **missed**); run G 14.15% (12,309 cells, `make check-cell-mix`, eleventh pass, **missed**); runs H2 and H3 after the tree stage 6,091 and 6,943 cells (run G 10,023 there), not routed | `make check-cell-mix`, [ninth pass](runs/msc_ninth_pass.rst) |
+| Hold buffers | under 10% of cell area | routed top run I 8.99% (9,247 cells, `make check-cell-mix`, twelfth pass); routed: bank 8.14% (ninth pass), scheduler 4.45% (seventh pass's route), top 14.51% (12,454 cells in run F, **missed**); run G 14.15% (12,309 cells, `make check-cell-mix`, eleventh pass, **missed**); runs H2 and H3 after the tree stage 6,091 and 6,943 cells (run G 10,023 there), not routed | `make check-cell-mix`, [ninth pass](runs/msc_ninth_pass.rst) |
 | Utilization bank / scheduler | 54% / 52% | routed: bank 53.9% (ninth pass), scheduler 52.6% (seventh pass's route) | `make check-floorplan-targets`, [ninth pass](runs/msc_ninth_pass.rst) |
 | Plain channels between partitions | at most 12 um | 11.8 um between the bank columns; the die's margins beside the outer banks (73.6 and 24.5 um) and south of the lower banks (85.4 um) are plain and wider (**missed**; routed top run F, ninth pass) | `make check-floorplan-targets`, [ninth pass](runs/msc_ninth_pass.rst) |
 | SLVT share | at most 28% of cells | routed: bank 8.57%, top 8.91% (ninth pass), scheduler 6.30% (seventh pass's route) | `make check-cell-mix`, [ninth pass](runs/msc_ninth_pass.rst) |
 | Scan | every chain flushes | routed levels (eleventh pass, on the ninth pass's bank, the seventh pass's scheduler and top run G; tenth pass on run F): bank 4 chains of 1,505, scheduler 4 of 2,587 to 2,588, top 8 chains through the partitions in the RTL's order, then the top's flops, 4,337 to 6,987 flops, chain 7 ending on the 64 `hclk` flops behind a lock-up latch; scan input cones pass | `make check-scan-shift`, [tenth pass](runs/msc_tenth_pass.rst) |
-| Static IR drop | 3% (2% top, 1% partition) | top run G: 5.85% VDD, 4.92% VSS in its whole run under sign-off's one node for each partition (pending `tool:` row); 1.33% VDD, 1.70% VSS with each partition's current spread over its supply vias (`make check-ir-spread`, eleventh pass), which stands in; bank passes (whole run, ninth pass); scheduler 0.71% VDD, 0.68% VSS (seventh pass) | [eleventh pass](runs/msc_eleventh_pass.rst), [ninth pass](runs/msc_ninth_pass.rst) |
-| Spine cuts of the plan | routable | run G (tenth pass): global route 5,992 overflow, detailed route of three rounds left 10,889 markers, most in the spine around the memory hub (x 250 to 350 um, y 150 to 300 um), 525 shorts in its whole run (**missed**); run H3 with a 104 um spine (eleventh pass): first global route 4,576 overflow, nearly none in the spine, most at the scheduler's north edge (**missed**) | [tenth pass](runs/msc_tenth_pass.rst), [eleventh pass](runs/msc_eleventh_pass.rst) |
+| Static IR drop | 3% (2% top, 1% partition) | top run I: 6.54% VDD, 3.57% VSS under the one-node model again with signoff 1.6d (`tool:` row, twelfth pass); top run G: 5.85% VDD, 4.92% VSS in its whole run under sign-off's one node for each partition (pending `tool:` row); 1.33% VDD, 1.70% VSS with each partition's current spread over its supply vias (`make check-ir-spread`, eleventh pass), which stands in; bank passes (whole run, ninth pass); scheduler 0.71% VDD, 0.68% VSS (seventh pass) | [eleventh pass](runs/msc_eleventh_pass.rst), [ninth pass](runs/msc_ninth_pass.rst) |
+| Spine cuts of the plan | routable | run I (twelfth pass): global route 1,159 overflow, six rounds of detailed route left 675 markers, 456 on two nets across the scheduler and 187 at the lower channel's mouth (**missed**); run G (tenth pass): global route 5,992 overflow, detailed route of three rounds left 10,889 markers, most in the spine around the memory hub (x 250 to 350 um, y 150 to 300 um), 525 shorts in its whole run (**missed**); run H3 with a 104 um spine (eleventh pass): first global route 4,576 overflow, nearly none in the spine, most at the scheduler's north edge (**missed**) | [tenth pass](runs/msc_tenth_pass.rst), [eleventh pass](runs/msc_eleventh_pass.rst) |
 
-Found in the third to eleventh passes and not yet fixed:
+Found in the third to twelfth passes and not yet fixed:
+
+- Run I's detailed route left 456 of its 675 markers on two nets of the south band that join pins west and east of the
+  scheduler: the top routes no horizontal layer above M6, which the scheduler obstructs, so such a net can only pass
+  through the 3.5 um gap over it, and the first global route's two rip-up rounds leave it straight across the
+  scheduler. The same reset branch makes the output `mc_slice_ready` miss setup by 249.7 ps.
 
 - Run G's routed top (88 um spine) keeps 10,889 markers, most in the spine around the memory hub. With a 104 um
   spine (eleventh pass) that overflow is gone, but run H3's first global route overflows by 4,576 at the
@@ -116,7 +136,8 @@ made since, each with its reason: the memory hub merges each bank column before 
 congestion report; and the bank's data SRAMs take their write-data and address selects from the lookup slot's
 registers (b8b7530), for the setup miss of 215.8 ps at the data SRAMs' write data in the eighth pass's whole run of
 the bank, with no change to any SRAM access. A third, one copy of the bank's selects for each data SRAM (2b6102d),
-was built, found worse and reverted (63c1952). AGE_PROMOTIONS now counts, as the RTL does, each issue that promotes entries once, and the
+was built, found worse and reverted (63c1952). A fourth gives the bank four copies of the fill buffer's read pointer
+(4bf6792), for the response queue's select from it, which missed setup by 182.7 ps in the eleventh pass's bank. AGE_PROMOTIONS now counts, as the RTL does, each issue that promotes entries once, and the
 bench checks it. The partitions' outlines at the freeze are 199.8 x 95.04 um (bank) and 230.04 x 81.54 um
 (scheduler), derived in [doc/plan.rst](doc/plan.rst) ("Outlines at RTL freeze"). The die was 481.572 x 343.98 um
 at the freeze, 509.544 x 363.96 um once the spine was raised to 88 um in the second pass, and is 531.846 x 379.89 um
