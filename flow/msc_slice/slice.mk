@@ -39,7 +39,7 @@ slice_place_inputs = $(SLICE_HASH)/floorplan.hash $(SLICE_S)/pins.tcl $(SLICE_S)
 slice_cts_inputs = $(SLICE_HASH)/place.hash $(SLICE_S)/pre_cts.tcl $(SLICE_S)/clock_trunk.tcl $(SLICE_S)/post_cts.tcl \
   $(SLICE_S)/clock_trunk_post.tcl $(SLICE_S)/legalize.tcl $(SLICE_S)/hold_repair.tcl
 slice_grt_inputs = $(SLICE_HASH)/cts.hash $(SLICE_S)/global_route.tcl flow/scripts/pre_global_route.tcl \
-  $(SLICE_S)/hold_repair.tcl
+  $(SLICE_S)/hold_repair.tcl $(SLICE_S)/gap_buffers.tcl
 slice_route_inputs = $(SLICE_HASH)/grt.hash $(SLICE_S)/detail_route.tcl
 slice_final_inputs = $(SLICE_HASH)/route.hash $(SLICE_S)/pre_final_report.tcl $(SLICE_S)/layer_rc.tcl \
   $(SLICE_S)/unique_names.tcl $(wildcard $(SLICE_BANK_VIEWS)/msc_bank.gds $(SLICE_SCHED_VIEWS)/msc_sched.gds)

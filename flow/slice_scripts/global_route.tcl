@@ -5,6 +5,12 @@ source [file join [file dirname [file normalize [info script]]] .. scripts pre_g
 
 source [file join [file dirname [file normalize [info script]]] legalize.tcl]
 
+# Buffer the south band's nets that cross the scheduler at the gap's ends (gap_buffers.tcl), then legalize the buffers
+source [file join [file dirname [file normalize [info script]]] gap_buffers.tcl]
+if {[slice_gap_buffers BUFx4_ASAP7_75t_L] > 0} {
+  detailed_placement
+}
+
 # Find the partitions
 # The flow sources this file inside a procedure, so the list is kept in the global namespace for the wrapper below.
 set ::slice_partition_masters {}
@@ -45,8 +51,17 @@ proc global_route {args} {
 # endpoints that one pass leaves are those whose setup slack bars a hold buffer; the routed database's ECO takes them.
 # Hold goes in two steps, functional paths first (hold_repair.tcl).
 source [file join [file dirname [file normalize [info script]]] hold_repair.tcl]
+# Setup is repaired to a margin of 40 ps, which the hold steps do not see: run I's repair (twelfth pass) reached +0.7 ps
+# on the global route's parasitics, and its whole run read -68.4 ps at the memory hub's request register once routed.
+set ::slice_grt_setup_margin 40
 rename repair_timing_helper slice_repair_timing_helper
 proc repair_timing_helper {args} {
-  slice_repair_timing_helper -setup {*}$args
+  set ::env(SETUP_SLACK_MARGIN) $::slice_grt_setup_margin
+  puts "global route: setup repair to a margin of $::slice_grt_setup_margin ps"
+  set status [catch {slice_repair_timing_helper -setup {*}$args} result options]
+  unset ::env(SETUP_SLACK_MARGIN)
+  if {$status} {
+    return -options $options $result
+  }
   slice_hold_repair slice_repair_timing_helper -max_passes 1 {*}$args
 }

@@ -6,6 +6,10 @@
 # run G (limit under 10%). The functional paths are repaired first with the SI checks disabled, then every path with
 # the smaller margin below, which leaves only shift paths to mend. The sign-off's shift mode times them at 10 ns.
 set ::slice_shift_hold_margin 10
+# A repair pass gives each failing endpoint one delay cell. Run I's global-route stage (twelfth pass) mended 582
+# endpoints of every path with 621 cells in one pass of 13 minutes and left -29.7 ps at the memory hub's mreq_data
+# scan inputs, which missed by 36.7 ps at FF in its whole run, so where the caller bounds the passes this step takes two.
+set ::slice_shift_hold_passes 2
 
 # $repair is the repair procedure to call, the rest its arguments
 proc slice_hold_repair {repair args} {
@@ -22,7 +26,11 @@ proc slice_hold_repair {repair args} {
   }
   set margin $::env(HOLD_SLACK_MARGIN)
   set ::env(HOLD_SLACK_MARGIN) $::slice_shift_hold_margin
-  puts "hold repair: every path, margin $::slice_shift_hold_margin ps"
+  set passes [lsearch -exact $args -max_passes]
+  if {$passes >= 0} {
+    lset args [expr {$passes + 1}] $::slice_shift_hold_passes
+  }
+  puts "hold repair: every path, margin $::slice_shift_hold_margin ps, arguments $args"
   set status [catch {$repair -hold {*}$args} result options]
   set ::env(HOLD_SLACK_MARGIN) $margin
   return -options $options $result
