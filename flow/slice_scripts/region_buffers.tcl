@@ -92,26 +92,52 @@ proc free_place {x y width height direction} {
 }
 
 # the centre of the pins that a cell's nets join elsewhere
+# A partition's pin counts at the pin, not at the partition's origin. A buffer that stands on an obstacle counts by the
+# pins beyond it: the repair buffers a long net in a chain along its Steiner tree, over the bank rows, the gap and the
+# channels, and each link of such a chain is moved from there. Counted at their places on the obstacles, the links of
+# the scheduler's fill data bit 506 in run J (thirteenth pass) went to x 79, 303, 164 and 165 um in turn, and the
+# partition's origin pulled them west; the chain then cost 414 ps.
 proc net_centre {inst} {
+  upvar obstacles obstacles
   set sum_x 0.0
   set sum_y 0.0
   set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    foreach other [$net getITerms] {
-      if {[$other getInst] eq $inst} continue
-      lassign [[$other getInst] getLocation] other_x other_y
-      set sum_x [expr {$sum_x + $other_x}]
-      set sum_y [expr {$sum_y + $other_y}]
-      incr count
+  set visited [dict create $inst 1]
+  set frontier [list $inst]
+  for {set hops 0} {$hops < 20 && [llength $frontier] > 0} {incr hops} {
+    set next {}
+    foreach cell $frontier {
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if {[dict exists $visited $other_inst]} continue
+          dict set visited $other_inst 1
+          set master [$other_inst getMaster]
+          if {[$master isBlock]} {
+            lassign [$other getAvgXY] found other_x other_y
+          } else {
+            lassign [$other_inst getLocation] other_x other_y
+            if {[string match BUF* [$master getName]] && \
+                [obstacle_at $other_x $other_y [$master getWidth] [$master getHeight]] ne ""} {
+              lappend next $other_inst
+              continue
+            }
+          }
+          set sum_x [expr {$sum_x + $other_x}]
+          set sum_y [expr {$sum_y + $other_y}]
+          incr count
+        }
+        foreach bterm [$net getBTerms] {
+          set box [$bterm getBBox]
+          set sum_x [expr {$sum_x + [$box xMin]}]
+          set sum_y [expr {$sum_y + [$box yMin]}]
+          incr count
+        }
+      }
     }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      set sum_x [expr {$sum_x + [$box xMin]}]
-      set sum_y [expr {$sum_y + [$box yMin]}]
-      incr count
-    }
+    set frontier $next
   }
   if {$count == 0} {
     return [$inst getLocation]
