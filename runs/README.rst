@@ -469,3 +469,30 @@ overflowed tiles where no global route was run.
      - n.a.
      - 27
      - 3,993.6 um2 of cells; port skew 125.6 ps; 556 slew pins; 16 shorts between data SRAMs 0 and 1; SIGNOFF FAIL, 21 checks pass
+   * - `top J, gap buffers <msc_thirteenth_pass.rst>`_
+     - top from synthesis, 0e4438f, on the partitions' views after their tree stages; final stage and whole run on the delivered views
+     - whole ``signoff run`` (drc, levels, record not read at this row)
+     - -162.6
+     - n.a.
+     - -41.0 (FF)
+     - 456
+     - 115
+     - 7,544 hold cells (7.81%); detailed route six rounds, 74 min on 8 threads, 28.0 GB; 1 short in lvs; 140 routing rule violations over u_bank2's east edge; macros fails on the tree-stage abstracts
+   * - `top J2, chain move <msc_thirteenth_pass.rst>`_
+     - run J's floorplan, 6e15de4
+     - global route with repair
+     - -90.9 (global route)
+     - -268.8 (global route)
+     - -26.7 (estimate)
+     - 80
+     - n.a.
+     - setup miss at ``mc_req_valid`` through the core reset; first detailed route killed for memory
+   * - `sched, routed again <msc_thirteenth_pass.rst>`_
+     - ``msc_sched`` from synthesis, 704f39f's flow
+     - whole ``signoff run`` before the ECO stage
+     - -76.6
+     - n.a.
+     - -2.5 (FF)
+     - n.a.
+     - 0
+     - SIGNOFF OPEN, 24 checks pass; 93 slew pins; ECO stage stopped for memory

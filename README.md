@@ -7,7 +7,7 @@ the memory hub and an AHB-Lite register slave. It places two hardened partitions
 (four copies, each with four 64x28 tag SRAMs and four 256x128 data SRAMs) and the scheduler `msc_sched`
 (a reorder queue and a 64-line write buffer in eight 64x64 register files).
 
-![The routed top without its power grid: four bank copies, the scheduler, the spine with the memory hub's buses on M6 and M7 (run: twelfth pass, top run I, 675 markers left)](runs/msc_twelfth_pass_top_route.png)
+![The routed top without its power grid: four bank copies, the scheduler, the spine with the memory hub's buses on M6 and M7 (run: thirteenth pass, top run J, 115 markers left)](runs/msc_thirteenth_pass_top_route.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst), the
 review of the plan in [doc/design_review.rst](doc/design_review.rst), and the record of runs in
@@ -15,7 +15,12 @@ review of the plan in [doc/design_review.rst](doc/design_review.rst), and the re
 
 ## Status
 
-The design is **not signed off**. The twelfth pass ([runs/msc_twelfth_pass.rst](runs/msc_twelfth_pass.rst)) routed
+The design is **not signed off**. The thirteenth pass ([runs/msc_thirteenth_pass.rst](runs/msc_thirteenth_pass.rst))
+began on a new machine with an empty build folder and built every level again: the bank repeated the twelfth pass's
+build exactly, the scheduler was routed clean again (its ECO stage was stopped for memory), and top run J, with buffers
+at the ends of the gap over the scheduler, routed to 115 markers (run I 675) and had its whole run; run J2, with the
+legalizer's move of repair-buffer chains corrected, reached 80 overflow in its first global route (run J 456) and its
+detailed route had not finished when this README was written. The twelfth pass ([runs/msc_twelfth_pass.rst](runs/msc_twelfth_pass.rst)) routed
 the top on the 104 um spine for the first time (run I, 675 markers left) and built the bank from synthesis with
 copies of the fill buffer's read pointer (setup -88.6 ps, was -182.7 ps); run I's whole sign-off run had not ended
 when the machine that held it was replaced, so its verdict was not read. The eleventh pass ([runs/msc_eleventh_pass.rst](runs/msc_eleventh_pass.rst)) made
@@ -35,6 +40,25 @@ SRAMs early. Figures below name their pass and run.
   now a `tool:` row: the project's own check with the partitions' current spread reads 1.33% and 1.70%
   (`make check-ir-spread`); levels and record. Hold cells 14.15% (`make check-cell-mix`), scan shift of all 8
   chains passes (`make check-scan-shift`).
+- Top run J (thirteenth pass, files of 0e4438f, from synthesis by `make slice-grt` and `make slice-route` on the
+  partitions' views after their tree stages, final stage and whole run on the delivered views, the scheduler's from
+  its routed database before its ECO stage): 4 nets buffered at the gap's ends, first global route 456 overflow,
+  115 markers after six rounds (none across the scheduler; 102 at the lower channel's mouth). Whole run (sign-off
+  files of 6e15de4): open setup -162.6 ps at SS (11 endpoints, the scheduler's fill data bits 506 and 508 through a
+  chain of repair buffers that the legalizer's move scattered), hold -41.0 ps at FF (552 endpoints, the scheduler's
+  fill data into the memory hub, repaired against the tree-stage views), 154 slew pins (worst the scheduler's
+  `mreq_data[445]`, 819 ps), 2 clock pins (74.3 ps), 1 short in lvs (was 10), routing 140 rule violations over
+  u_bank2's east edge, ir (`tool:` row), and macros, which fails because the layout was made with the tree-stage
+  abstracts (they differ in the threshold-voltage layers' obstructions only). drc, levels and record had not reported
+  when this README was written. Hold cells 7.81% (`make check-cell-mix`).
+- Top run J2 (thirteenth pass, files of 6e15de4 from run J's floorplan): the move of cells off the partitions now
+  counts a partition's pin where it stands and walks through chains of buffers; first global route 80 overflow, setup
+  after its repair -90.9 ps at `mc_req_valid` (3 endpoints), hold -26.7 ps at the memory hub's scan inputs. Its first
+  detailed route was killed for memory beside run J's whole run and CI, and runs again.
+- Bank and scheduler built again (thirteenth pass, by make from 704f39f's flow): the bank repeats the twelfth pass
+  (27 markers, SIGNOFF OPEN with every open item on a pending row, setup -88.6 ps); the scheduler's whole run on its
+  routed database before the ECO stage reads SIGNOFF OPEN, 24 checks pass, setup -76.6 ps (106 endpoints,
+  `mc_rsp_data` into the fill buffer), hold -2.5 ps at FF, 93 slew pins, one clock pin at 72.6 ps.
 - Top run I (twelfth pass, files of 704f39f from run H3's synthesis and floorplan, on the ninth pass's bank views and
   the eighth pass's scheduler views): the placer's second timing-driven round at 30% overflow kept 4,837 buffers in
   the placement, the first global route overflowed by 1,159 (run H3 4,576), and six rounds of detailed route left 675
@@ -81,25 +105,29 @@ global-route parasitics: they are estimates. Every open item is listed in [signo
 | Read-hit latency, farthest bank | at most 10 cycles | 8 cycles (fd13cef) | bench `+test=workload` |
 | Coverage, lines and branches | at least 90% | 100% at every level; top again at fd13cef | `signoff run --only coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | top 30 and 18; scheduler 27 and 19; bank 24 and 19 (**missed**, the six survivors change nothing at the slice's ports within the specification; seventh pass, c1eb31f) | `signoff run --only mutants` |
-| Core clock 900 MHz at SS, setup | slack at least 0 | top run I -68.4 ps (37 endpoints) and -249.7 ps at `mc_slice_ready` (whole run, not finished, twelfth pass, **missed**); bank -88.6 ps with read-pointer copies (whole run, twelfth pass, **missed**); top run G +8.4 ps (whole run of routed run G, eleventh pass); run H3 -269.3 ps at global route (104 um spine, eleventh pass, **missed**); top -26.4 ps (whole run of routed top run F, 6 endpoints; ninth pass), flat across the levels -51.3 ps into u_bank3's request data, -215.8 ps inside the eighth pass's bank (**missed**); bank -181.6 ps (whole run, routed, before its ECO stage, 342 endpoints, **missed**; ninth pass), -182.7 ps with early data SRAM clocks (220 endpoints, eleventh pass, **missed**); scheduler -53.9 ps, whole run of the routed scheduler before its ECO stage (193 port captures, **missed**; seventh pass) | [ninth pass](runs/msc_ninth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
-| Hold at SS and FF | slack at least 0 | top run I -36.7 ps at FF (60 endpoints, whole run, twelfth pass, **missed**); bank -96.0 ps at FF (twelfth pass, **missed**); top run G -12.8 ps at FF (67 endpoints, whole run, eleventh pass, **missed**); top -22.8 ps at FF (whole run of run F, 70 endpoints, scheduler fill data into the memory hub; passes at SS; flat -84.6 ps at FF inside the banks, -44.9 ps at the scheduler's fill data) (**missed**); bank -61.8 ps at FF (whole run, 310 endpoints, **missed**; ninth pass), -79.8 ps with early data SRAM clocks (eleventh pass); scheduler passes (whole run, seventh pass) | [ninth pass](runs/msc_ninth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
+| Core clock 900 MHz at SS, setup | slack at least 0 | top run J -162.6 ps (11 endpoints, whole run, thirteenth pass, **missed**); scheduler -76.6 ps before its ECO stage (whole run, thirteenth pass, **missed**); top run I -68.4 ps (37 endpoints) and -249.7 ps at `mc_slice_ready` (whole run, not finished, twelfth pass, **missed**); bank -88.6 ps with read-pointer copies (whole run, twelfth pass, **missed**); top run G +8.4 ps (whole run of routed run G, eleventh pass); run H3 -269.3 ps at global route (104 um spine, eleventh pass, **missed**); top -26.4 ps (whole run of routed top run F, 6 endpoints; ninth pass), flat across the levels -51.3 ps into u_bank3's request data, -215.8 ps inside the eighth pass's bank (**missed**); bank -181.6 ps (whole run, routed, before its ECO stage, 342 endpoints, **missed**; ninth pass), -182.7 ps with early data SRAM clocks (220 endpoints, eleventh pass, **missed**); scheduler -53.9 ps, whole run of the routed scheduler before its ECO stage (193 port captures, **missed**; seventh pass) | [ninth pass](runs/msc_ninth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
+| Hold at SS and FF | slack at least 0 | top run J -41.0 ps at FF (552 endpoints, whole run, thirteenth pass, **missed**); scheduler -2.5 ps at FF (thirteenth pass, **missed**); top run I -36.7 ps at FF (60 endpoints, whole run, twelfth pass, **missed**); bank -96.0 ps at FF (twelfth pass, **missed**); top run G -12.8 ps at FF (67 endpoints, whole run, eleventh pass, **missed**); top -22.8 ps at FF (whole run of run F, 70 endpoints, scheduler fill data into the memory hub; passes at SS; flat -84.6 ps at FF inside the banks, -44.9 ps at the scheduler's fill data) (**missed**); bank -61.8 ps at FF (whole run, 310 endpoints, **missed**; ninth pass), -79.8 ps with early data SRAM clocks (eleventh pass); scheduler passes (whole run, seventh pass) | [ninth pass](runs/msc_ninth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
 | Insertion delay | at most 595 ps | flat timing of run F with the eighth pass's routed partitions (ninth pass, SS): latest 718 ps at u_bank3's response queue; bank pins at 285 to 347 ps and their registers 217 to 371 ps after them, scheduler pin at 230 ps, top register groups 559 to 711 ps (**missed**) | `make check-clock-targets`, [ninth pass](runs/msc_ninth_pass.rst) |
 | Skew across the core domain | at most 100 ps | 216 ps across 45,090 sinks of `clk`, flat timing of run F (ninth pass, `make check-clock-targets`), the banks' registers spreading over about 155 ps below their pins (**missed**) | [ninth pass](runs/msc_ninth_pass.rst) |
-| Hold buffers | under 10% of cell area | routed top run I 8.99% (9,247 cells, `make check-cell-mix`, twelfth pass); routed: bank 8.14% (ninth pass), scheduler 4.45% (seventh pass's route), top 14.51% (12,454 cells in run F, **missed**); run G 14.15% (12,309 cells, `make check-cell-mix`, eleventh pass, **missed**); runs H2 and H3 after the tree stage 6,091 and 6,943 cells (run G 10,023 there), not routed | `make check-cell-mix`, [ninth pass](runs/msc_ninth_pass.rst) |
+| Hold buffers | under 10% of cell area | routed top run J 7.81% (7,544 cells), bank 3.98%, scheduler 4.32% (`make check-cell-mix`, thirteenth pass); routed top run I 8.99% (9,247 cells, `make check-cell-mix`, twelfth pass); routed: bank 8.14% (ninth pass), scheduler 4.45% (seventh pass's route), top 14.51% (12,454 cells in run F, **missed**); run G 14.15% (12,309 cells, `make check-cell-mix`, eleventh pass, **missed**); runs H2 and H3 after the tree stage 6,091 and 6,943 cells (run G 10,023 there), not routed | `make check-cell-mix`, [ninth pass](runs/msc_ninth_pass.rst) |
 | Utilization bank / scheduler | 54% / 52% | routed: bank 53.9% (ninth pass), scheduler 52.6% (seventh pass's route) | `make check-floorplan-targets`, [ninth pass](runs/msc_ninth_pass.rst) |
 | Plain channels between partitions | at most 12 um | 11.8 um between the bank columns; the die's margins beside the outer banks (73.6 and 24.5 um) and south of the lower banks (85.4 um) are plain and wider (**missed**; routed top run F, ninth pass) | `make check-floorplan-targets`, [ninth pass](runs/msc_ninth_pass.rst) |
 | SLVT share | at most 28% of cells | routed: bank 8.57%, top 8.91% (ninth pass), scheduler 6.30% (seventh pass's route) | `make check-cell-mix`, [ninth pass](runs/msc_ninth_pass.rst) |
 | Scan | every chain flushes | routed levels (eleventh pass, on the ninth pass's bank, the seventh pass's scheduler and top run G; tenth pass on run F): bank 4 chains of 1,505, scheduler 4 of 2,587 to 2,588, top 8 chains through the partitions in the RTL's order, then the top's flops, 4,337 to 6,987 flops, chain 7 ending on the 64 `hclk` flops behind a lock-up latch; scan input cones pass | `make check-scan-shift`, [tenth pass](runs/msc_tenth_pass.rst) |
-| Static IR drop | 3% (2% top, 1% partition) | top run I: 6.54% VDD, 3.57% VSS under the one-node model again with signoff 1.6d (`tool:` row, twelfth pass); top run G: 5.85% VDD, 4.92% VSS in its whole run under sign-off's one node for each partition (pending `tool:` row); 1.33% VDD, 1.70% VSS with each partition's current spread over its supply vias (`make check-ir-spread`, eleventh pass), which stands in; bank passes (whole run, ninth pass); scheduler 0.71% VDD, 0.68% VSS (seventh pass) | [eleventh pass](runs/msc_eleventh_pass.rst), [ninth pass](runs/msc_ninth_pass.rst) |
-| Spine cuts of the plan | routable | run I (twelfth pass): global route 1,159 overflow, six rounds of detailed route left 675 markers, 456 on two nets across the scheduler and 187 at the lower channel's mouth (**missed**); run G (tenth pass): global route 5,992 overflow, detailed route of three rounds left 10,889 markers, most in the spine around the memory hub (x 250 to 350 um, y 150 to 300 um), 525 shorts in its whole run (**missed**); run H3 with a 104 um spine (eleventh pass): first global route 4,576 overflow, nearly none in the spine, most at the scheduler's north edge (**missed**) | [tenth pass](runs/msc_tenth_pass.rst), [eleventh pass](runs/msc_eleventh_pass.rst) |
+| Static IR drop | 3% (2% top, 1% partition) | top run J: 6.54% VDD, 3.57% VSS, one node for each partition (`tool:` row, thirteenth pass); top run I: 6.54% VDD, 3.57% VSS under the one-node model again with signoff 1.6d (`tool:` row, twelfth pass); top run G: 5.85% VDD, 4.92% VSS in its whole run under sign-off's one node for each partition (pending `tool:` row); 1.33% VDD, 1.70% VSS with each partition's current spread over its supply vias (`make check-ir-spread`, eleventh pass), which stands in; bank passes (whole run, ninth pass); scheduler 0.71% VDD, 0.68% VSS (seventh pass) | [eleventh pass](runs/msc_eleventh_pass.rst), [ninth pass](runs/msc_ninth_pass.rst) |
+| Spine cuts of the plan | routable | run J (thirteenth pass): global route 456 overflow, 115 markers after six rounds, none across the scheduler, 102 at the lower channel's mouth; whole run 140 rule violations and 29 shorts in routing, 1 in lvs (**missed**); run J2: 80 overflow at its first global route; run I (twelfth pass): global route 1,159 overflow, six rounds of detailed route left 675 markers, 456 on two nets across the scheduler and 187 at the lower channel's mouth (**missed**); run G (tenth pass): global route 5,992 overflow, detailed route of three rounds left 10,889 markers, most in the spine around the memory hub (x 250 to 350 um, y 150 to 300 um), 525 shorts in its whole run (**missed**); run H3 with a 104 um spine (eleventh pass): first global route 4,576 overflow, nearly none in the spine, most at the scheduler's north edge (**missed**) | [tenth pass](runs/msc_tenth_pass.rst), [eleventh pass](runs/msc_eleventh_pass.rst) |
 
-Found in the third to twelfth passes and not yet fixed:
+Found in the third to thirteenth passes and not yet fixed:
 
-- Run I's detailed route left 456 of its 675 markers on two nets of the south band that join pins west and east of the
-  scheduler: the top routes no horizontal layer above M6, which the scheduler obstructs, so such a net can only pass
-  through the 3.5 um gap over it, and the first global route's two rip-up rounds leave it straight across the
-  scheduler. The same reset branch makes the output `mc_slice_ready` miss setup by 249.7 ps.
-
+- Run J's setup miss: the repair buffers a long net of the scheduler's fill data in a chain over the lower bank row,
+  the gap and the channel, and the move of cells off those obstacles sent the chain's links to x 79, 303, 164 and
+  165 um in turn (414 ps at global route, -162.6 ps in the whole run). 6e15de4 corrects the move; run J2 shows its
+  effect at global route only.
+- The controller port's outputs `mc_req_valid` and `mc_slice_ready` are ANDed with the core reset, which the reset
+  synchroniser at the south band's west end drives across the gap to the port at its east end: -90.9 ps in run J2's
+  global route, -249.7 ps in run I's whole run.
+- Run J's hold misses at FF (552 endpoints) lie on the scheduler's fill data into the memory hub, which the top's
+  repair saw through the scheduler's views after its tree stage; the delivered views give the paths less delay.
 - Run G's routed top (88 um spine) keeps 10,889 markers, most in the spine around the memory hub. With a 104 um
   spine (eleventh pass) that overflow is gone, but run H3's first global route overflows by 4,576 at the
   scheduler's north edge and the lower channel's mouth, and the scheduler's fill data into the memory hub then
@@ -125,8 +153,9 @@ Found in the third to twelfth passes and not yet fixed:
   stands in. Current density is not checked.
 - lvs on the top joins VDD, VSS and two signal nets at (9.99, 181.98) um on M5 in runs E, F and G, where the
   GDS's metal is the enclosure of the grid's VIA45 on a VDD stack, wider than the database's; not traced further.
-- The scheduler's rebuild, its ECO stage and its views by `make` were not run; the top uses the eighth pass's
-  scheduler views (hand-limited at their inputs).
+- The scheduler was routed again by `make` (thirteenth pass), but its ECO stage was stopped for memory before its
+  detailed route, so its views by `make` (from the ECO stage's second round) were not written; run J's final stage and
+  whole run read views written from its routed database before the ECO stage.
 - The bench's check of AGE_PROMOTIONS on the starvation stream rests on its one seed, which passes the row B
   read eight times before it leaves.
 
