@@ -43,7 +43,11 @@ named by its plusargs, as listed in the bench entry of ``designs/msc_slice.json`
        (``runs/msc_eleventh_pass.rst``): run G's whole run (88 um spine, tenth pass's route) finds 525 shorts,
        most around the memory hub; with a 104 um spine the first global route of run H3 overflows 4,576, nearly
        none in the spine and most at the scheduler's north edge, where the memory hub's buses drop from M7; not
-       yet detail-routed, so the fix is still not shown.
+       yet detail-routed, so the fix is still not shown. Twelfth and thirteenth passes (the records "Twelfth
+       pass" and "Thirteenth pass", sections on top runs I and J): on the 104 um spine six rounds of detailed
+       route left 675 markers in run I and 115 in run J, whose whole run finds 29 shorts in routing and 1 in lvs,
+       none in the spine; they lie over u_bank2's east edge at the lower channel's mouth, where the scheduler's
+       buses turn into the channel, so the cuts are routed but not yet clean.
    * - R2
      - With registered valid and ready, ready arrived two edges late. A bank sent a response that the top
        could not hold when ``lk_rsp_ready`` fell, so it was lost or sent twice.
