@@ -471,7 +471,7 @@ overflowed tiles where no global route was run.
      - 3,993.6 um2 of cells; port skew 125.6 ps; 556 slew pins; 16 shorts between data SRAMs 0 and 1; SIGNOFF FAIL, 21 checks pass
    * - `top J, gap buffers <msc_thirteenth_pass.rst>`_
      - top from synthesis, 0e4438f, on the partitions' views after their tree stages; final stage and whole run on the delivered views
-     - whole ``signoff run`` (drc, levels, record not read at this row)
+     - whole ``signoff run``
      - -162.6
      - n.a.
      - -41.0 (FF)

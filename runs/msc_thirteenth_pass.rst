@@ -71,6 +71,43 @@ the stage chain's hash counts the partitions' views from synthesis on.
 The picture (``flow/scripts/layout_image.tcl`` on run J's final database) no longer shows run I's long M6 wires across
 the scheduler.
 
+Whole run of top run J
+----------------------
+
+``signoff run signoff/msc_slice.toml -j 8 -D results=build/flow_top_s15/results/asap7/msc_slice/base -D
+sched_views=build/views_base/msc_sched --out build/signoff/msc_slice_s15`` (signoff 1.6d, sign-off files of 6e15de4,
+1 h 21 min): SIGNOFF FAIL, 20 checks pass; macros fails; routing, ir, drc, lvs, slack, clocks, electrical, levels and
+record are open.
+
+===========  ======================================================================================================
+Check        Run J
+===========  ======================================================================================================
+pass         lock, size, placement, structure, design, crossings (11 of 11), equiv, coverage, bench, parasitics,
+             corners, gatesim, grid, power, rtl, mutants, exceptions, constrained, sdc, goals
+macros       fails: the partitions' abstracts differ from those that the layout was made with, in the obstructions
+             on the threshold-voltage layers (LVTN to SLVTP) only, since the layout was made with the views written
+             after the partitions' tree stages
+slack        setup -162.6 ps at SS (11 endpoints, ``u_sched/fill_data[508]`` into the memory hub's fill registers),
+             -23.2 ps at TT; hold -41.0 ps at FF (552 endpoints, the scheduler's fill data into the memory hub's
+             fill registers), -26.2 ps at TT (67), -9.1 ps at SS (7)
+electrical   154 pins over the slew limit at SS (113 TT, 109 FF), worst ``u_sched/mreq_data[445]`` at 819 ps
+clocks       2 pins, worst ``u_reset/bank_rst_n[3]`` CLK at 74.3 ps at TT
+routing      140 rule violations (M6 shorts 91, 7 shorts on each of M2 to M5 and M7, V6 cut spacing 6, M6 end of
+             line 4), nearly all over u_bank2's east edge (x 262 to 281 um, y 88 to 109 um) on the placement's
+             buffer nets there; 29 shorts in the trace, among them VSS and VDD to signal nets on V6
+lvs          1 short: VDD to VSS to net25388 and net25491 (run I 10, run G 525)
+drc          2 rules on 411 of 2,052 windows: M6 spacing (2) and V5 spacing (1), both at (165.3, 297.0) um in the
+             spine; run G had 19 rules
+ir           ``tool:`` row: one node for each partition, VDD 6.54% at ``u_sched``, VSS 3.57% at ``u_bank0``
+levels       both partitions' whole runs of this pass end SIGNOFF OPEN
+record       no row for the top
+===========  ======================================================================================================
+
+The setup miss is the chain of fill data bit 506 and 508 seen at the global route. The hold misses at FF are new: run
+J's repair saw the scheduler's fill data through its views after its tree stage, whose outputs leave later than the
+routed scheduler's. Hold cells are 7.81% of the top's cell area (``make check-cell-mix`` on run J's final database).
+Figures: 30,295 cells at synthesis, 9,459.9 um2 of cells, 1.96 m of wire, 274.6 mW.
+
 Partitions built again
 ----------------------
 

@@ -44,13 +44,14 @@ SRAMs early. Figures below name their pass and run.
   partitions' views after their tree stages, final stage and whole run on the delivered views, the scheduler's from
   its routed database before its ECO stage): 4 nets buffered at the gap's ends, first global route 456 overflow,
   115 markers after six rounds (none across the scheduler; 102 at the lower channel's mouth). Whole run (sign-off
-  files of 6e15de4): open setup -162.6 ps at SS (11 endpoints, the scheduler's fill data bits 506 and 508 through a
+  files of 6e15de4): setup -162.6 ps at SS (11 endpoints, the scheduler's fill data bits 506 and 508 through a
   chain of repair buffers that the legalizer's move scattered), hold -41.0 ps at FF (552 endpoints, the scheduler's
   fill data into the memory hub, repaired against the tree-stage views), 154 slew pins (worst the scheduler's
   `mreq_data[445]`, 819 ps), 2 clock pins (74.3 ps), 1 short in lvs (was 10), routing 140 rule violations over
-  u_bank2's east edge, ir (`tool:` row), and macros, which fails because the layout was made with the tree-stage
-  abstracts (they differ in the threshold-voltage layers' obstructions only). drc, levels and record had not reported
-  when this README was written. Hold cells 7.81% (`make check-cell-mix`).
+  u_bank2's east edge, drc 2 rules at one place in the spine (run G 19 rules), ir (`tool:` row), levels (both
+  partitions OPEN), record, and macros, which fails because the layout was made with the tree-stage abstracts (they
+  differ in the threshold-voltage layers' obstructions only): SIGNOFF FAIL, 20 checks pass. Hold cells 7.81%
+  (`make check-cell-mix`).
 - Top run J2 (thirteenth pass, files of 6e15de4 from run J's floorplan): the move of cells off the partitions now
   counts a partition's pin where it stands and walks through chains of buffers; first global route 80 overflow, setup
   after its repair -90.9 ps at `mc_req_valid` (3 endpoints), hold -26.7 ps at the memory hub's scan inputs. Its first
