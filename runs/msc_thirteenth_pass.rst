@@ -105,7 +105,9 @@ record       no row for the top
 
 The setup miss is the chain of fill data bit 506 and 508 seen at the global route. The hold misses at FF are new: run
 J's repair saw the scheduler's fill data through its views after its tree stage, whose outputs leave later than the
-routed scheduler's. Hold cells are 7.81% of the top's cell area (``make check-cell-mix`` on run J's final database).
+routed scheduler's. Hold cells are 7.81% of the top's cell area (``make check-cell-mix`` on run J's final database). ``make check-scan-shift``
+on run J with this pass's bank and scheduler (about 35 minutes) flushes every chain: bank 4 of 1,506, scheduler 4 of
+2,587 to 2,588, top 8 of 4,339 to 6,989 flops (45,125 scan flops); the scan input cones pass.
 Figures: 30,295 cells at synthesis, 9,459.9 um2 of cells, 1.96 m of wire, 274.6 mW.
 
 Partitions built again

@@ -114,7 +114,7 @@ global-route parasitics: they are estimates. Every open item is listed in [signo
 | Utilization bank / scheduler | 54% / 52% | routed: bank 53.9% (ninth pass), scheduler 52.6% (seventh pass's route) | `make check-floorplan-targets`, [ninth pass](runs/msc_ninth_pass.rst) |
 | Plain channels between partitions | at most 12 um | 11.8 um between the bank columns; the die's margins beside the outer banks (73.6 and 24.5 um) and south of the lower banks (85.4 um) are plain and wider (**missed**; routed top run F, ninth pass) | `make check-floorplan-targets`, [ninth pass](runs/msc_ninth_pass.rst) |
 | SLVT share | at most 28% of cells | routed: bank 8.57%, top 8.91% (ninth pass), scheduler 6.30% (seventh pass's route) | `make check-cell-mix`, [ninth pass](runs/msc_ninth_pass.rst) |
-| Scan | every chain flushes | routed levels (eleventh pass, on the ninth pass's bank, the seventh pass's scheduler and top run G; tenth pass on run F): bank 4 chains of 1,505, scheduler 4 of 2,587 to 2,588, top 8 chains through the partitions in the RTL's order, then the top's flops, 4,337 to 6,987 flops, chain 7 ending on the 64 `hclk` flops behind a lock-up latch; scan input cones pass | `make check-scan-shift`, [tenth pass](runs/msc_tenth_pass.rst) |
+| Scan | every chain flushes | routed top run J with this pass's bank and scheduler (thirteenth pass): bank 4 chains of 1,506, scheduler 4 of 2,587 to 2,588, top 8 of 4,339 to 6,989 flops, scan input cones pass; routed levels (eleventh pass, on the ninth pass's bank, the seventh pass's scheduler and top run G; tenth pass on run F): bank 4 chains of 1,505, scheduler 4 of 2,587 to 2,588, top 8 chains through the partitions in the RTL's order, then the top's flops, 4,337 to 6,987 flops, chain 7 ending on the 64 `hclk` flops behind a lock-up latch; scan input cones pass | `make check-scan-shift`, [tenth pass](runs/msc_tenth_pass.rst) |
 | Static IR drop | 3% (2% top, 1% partition) | top run J: 6.54% VDD, 3.57% VSS, one node for each partition (`tool:` row, thirteenth pass); top run I: 6.54% VDD, 3.57% VSS under the one-node model again with signoff 1.6d (`tool:` row, twelfth pass); top run G: 5.85% VDD, 4.92% VSS in its whole run under sign-off's one node for each partition (pending `tool:` row); 1.33% VDD, 1.70% VSS with each partition's current spread over its supply vias (`make check-ir-spread`, eleventh pass), which stands in; bank passes (whole run, ninth pass); scheduler 0.71% VDD, 0.68% VSS (seventh pass) | [eleventh pass](runs/msc_eleventh_pass.rst), [ninth pass](runs/msc_ninth_pass.rst) |
 | Spine cuts of the plan | routable | run J (thirteenth pass): global route 456 overflow, 115 markers after six rounds, none across the scheduler, 102 at the lower channel's mouth; whole run 140 rule violations and 29 shorts in routing, 1 in lvs (**missed**); run J2: 80 overflow at its first global route; run I (twelfth pass): global route 1,159 overflow, six rounds of detailed route left 675 markers, 456 on two nets across the scheduler and 187 at the lower channel's mouth (**missed**); run G (tenth pass): global route 5,992 overflow, detailed route of three rounds left 10,889 markers, most in the spine around the memory hub (x 250 to 350 um, y 150 to 300 um), 525 shorts in its whole run (**missed**); run H3 with a 104 um spine (eleventh pass): first global route 4,576 overflow, nearly none in the spine, most at the scheduler's north edge (**missed**) | [tenth pass](runs/msc_tenth_pass.rst), [eleventh pass](runs/msc_eleventh_pass.rst) |
 
