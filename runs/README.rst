@@ -480,13 +480,13 @@ overflowed tiles where no global route was run.
      - 7,544 hold cells (7.81%); detailed route six rounds, 74 min on 8 threads, 28.0 GB; 1 short in lvs; 140 routing rule violations over u_bank2's east edge; macros fails on the tree-stage abstracts
    * - `top J2, chain move <msc_thirteenth_pass.rst>`_
      - run J's floorplan, 6e15de4
-     - global route with repair
+     - detailed route
      - -90.9 (global route)
      - -268.8 (global route)
      - -26.7 (estimate)
      - 80
-     - n.a.
-     - setup miss at ``mc_req_valid`` through the core reset; first detailed route killed for memory
+     - 20
+     - setup miss at ``mc_req_valid`` through the core reset; first detailed route killed for memory, the second 81 min on 8 threads, 37.8 GB
    * - `sched, routed again <msc_thirteenth_pass.rst>`_
      - ``msc_sched`` from synthesis, 704f39f's flow
      - whole ``signoff run`` before the ECO stage

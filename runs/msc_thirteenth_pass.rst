@@ -163,3 +163,10 @@ Stage                   42.5 min, 4.2 GB                  42.0 min, 4.3 GB
 The setup miss left in run J2 is the controller port's outputs ``mc_req_valid`` and ``mc_slice_ready``, each an AND
 of its register with the core reset, which the reset synchroniser at the south band's west end drives across the gap
 to the controller port at its east end (run I: -249.7 ps at ``mc_slice_ready`` in its whole run).
+
+Run J2's first detailed route was killed by the kernel for memory (26.0 GB at its first round's 60%) beside run J's
+whole run and CI. Started again alone, its six rounds took 1 h 21 min on 8 threads at a peak of 37.8 GB (run J 28.0
+GB): 24,199, 3,356, 1,784, 85, 20 and 20 markers (run J 115). The 20 lie on four nets: ``sched_fill_data[271]`` and
+one buffer net against u_bank3's west edge in the lower channel (x 293 um, y 162 and 173 um, a short on each of M2 to
+M6), a buffer net beside a VSS strap in the spine (307.3, 240.5 um) and one beside VDD (312.4, 275.4 um). None lies
+over u_bank2's east edge, where run J's 102 were.

@@ -19,8 +19,8 @@ The design is **not signed off**. The thirteenth pass ([runs/msc_thirteenth_pass
 began on a new machine with an empty build folder and built every level again: the bank repeated the twelfth pass's
 build exactly, the scheduler was routed clean again (its ECO stage was stopped for memory), and top run J, with buffers
 at the ends of the gap over the scheduler, routed to 115 markers (run I 675) and had its whole run; run J2, with the
-legalizer's move of repair-buffer chains corrected, reached 80 overflow in its first global route (run J 456) and its
-detailed route had not finished when this README was written. The twelfth pass ([runs/msc_twelfth_pass.rst](runs/msc_twelfth_pass.rst)) routed
+legalizer's move of repair-buffer chains corrected, reached 80 overflow in its first global route (run J 456) and 20
+markers after its detailed route (run J 115). The twelfth pass ([runs/msc_twelfth_pass.rst](runs/msc_twelfth_pass.rst)) routed
 the top on the 104 um spine for the first time (run I, 675 markers left) and built the bank from synthesis with
 copies of the fill buffer's read pointer (setup -88.6 ps, was -182.7 ps); run I's whole sign-off run had not ended
 when the machine that held it was replaced, so its verdict was not read. The eleventh pass ([runs/msc_eleventh_pass.rst](runs/msc_eleventh_pass.rst)) made
@@ -55,7 +55,9 @@ SRAMs early. Figures below name their pass and run.
 - Top run J2 (thirteenth pass, files of 6e15de4 from run J's floorplan): the move of cells off the partitions now
   counts a partition's pin where it stands and walks through chains of buffers; first global route 80 overflow, setup
   after its repair -90.9 ps at `mc_req_valid` (3 endpoints), hold -26.7 ps at the memory hub's scan inputs. Its first
-  detailed route was killed for memory beside run J's whole run and CI, and runs again.
+  detailed route was killed for memory beside run J's whole run and CI; run again alone, six rounds left 20 markers
+  on four nets (run J 115), at a peak of 37.8 GB. Its final stage and checks were still running when this README was
+  written.
 - Bank and scheduler built again (thirteenth pass, by make from 704f39f's flow): the bank repeats the twelfth pass
   (27 markers, SIGNOFF OPEN with every open item on a pending row, setup -88.6 ps); the scheduler's whole run on its
   routed database before the ECO stage reads SIGNOFF OPEN, 24 checks pass, setup -76.6 ps (106 endpoints,
