@@ -170,3 +170,15 @@ GB): 24,199, 3,356, 1,784, 85, 20 and 20 markers (run J 115). The 20 lie on four
 one buffer net against u_bank3's west edge in the lower channel (x 293 um, y 162 and 173 um, a short on each of M2 to
 M6), a buffer net beside a VSS strap in the spine (307.3, 240.5 um) and one beside VDD (312.4, 275.4 um). None lies
 over u_bank2's east edge, where run J's 102 were.
+
+Run J2's final stage ran as run J's did (delivered views, the flow's own targets), and a partial run ``signoff run
+signoff/msc_slice.toml -j 8 --only slack,electrical,clocks,lvs,routing -D results=build/flow_top_s15b/results/asap7/
+msc_slice/base -D sched_views=build/views_base/msc_sched --out build/signoff/msc_slice_s15b`` followed:
+
+- slack: every register path meets setup at SS, TT and FF (worst +0.4 ps at SS, ``u_bank3/scan_out[1]`` into
+  ``u_sched/scan_in[1]``; run J -162.6 ps); the outputs ``mc_req_valid``, ``mc_rsp_credit`` and ``mc_slice_ready``
+  miss by 20.8 ps at SS, each from the reset synchroniser's second stage through the core reset ANDed into the
+  output; hold -33.0 ps at FF (380 endpoints, the scheduler's fill data into the memory hub's fill registers) and
+  -14.4 ps at TT (30); SS passes (+7.8 ps).
+- electrical: 47 pins over the slew limit at SS (26 TT, 21 FF; run J 154), the worst the scheduler's ``scan_in[1]``
+  at 833 ps.

@@ -56,8 +56,10 @@ SRAMs early. Figures below name their pass and run.
   counts a partition's pin where it stands and walks through chains of buffers; first global route 80 overflow, setup
   after its repair -90.9 ps at `mc_req_valid` (3 endpoints), hold -26.7 ps at the memory hub's scan inputs. Its first
   detailed route was killed for memory beside run J's whole run and CI; run again alone, six rounds left 20 markers
-  on four nets (run J 115), at a peak of 37.8 GB. Its final stage and checks were still running when this README was
-  written.
+  on four nets (run J 115), at a peak of 37.8 GB. Its partial run (`--only slack,electrical,clocks,lvs,routing`):
+  every register path meets setup at every corner (+0.4 ps at SS), the three reset-gated controller outputs miss by
+  20.8 ps, hold -33.0 ps at FF (380 endpoints, the scheduler's fill data into the memory hub), 47 slew pins (worst
+  the scheduler's `scan_in[1]`, 833 ps).
 - Bank and scheduler built again (thirteenth pass, by make from 704f39f's flow): the bank repeats the twelfth pass
   (27 markers, SIGNOFF OPEN with every open item on a pending row, setup -88.6 ps); the scheduler's whole run on its
   routed database before the ECO stage reads SIGNOFF OPEN, 24 checks pass, setup -76.6 ps (106 endpoints,
@@ -108,8 +110,8 @@ global-route parasitics: they are estimates. Every open item is listed in [signo
 | Read-hit latency, farthest bank | at most 10 cycles | 8 cycles (fd13cef) | bench `+test=workload` |
 | Coverage, lines and branches | at least 90% | 100% at every level; top again at fd13cef | `signoff run --only coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | top 30 and 18; scheduler 27 and 19; bank 24 and 19 (**missed**, the six survivors change nothing at the slice's ports within the specification; seventh pass, c1eb31f) | `signoff run --only mutants` |
-| Core clock 900 MHz at SS, setup | slack at least 0 | top run J -162.6 ps (11 endpoints, whole run, thirteenth pass, **missed**); scheduler -76.6 ps before its ECO stage (whole run, thirteenth pass, **missed**); top run I -68.4 ps (37 endpoints) and -249.7 ps at `mc_slice_ready` (whole run, not finished, twelfth pass, **missed**); bank -88.6 ps with read-pointer copies (whole run, twelfth pass, **missed**); top run G +8.4 ps (whole run of routed run G, eleventh pass); run H3 -269.3 ps at global route (104 um spine, eleventh pass, **missed**); top -26.4 ps (whole run of routed top run F, 6 endpoints; ninth pass), flat across the levels -51.3 ps into u_bank3's request data, -215.8 ps inside the eighth pass's bank (**missed**); bank -181.6 ps (whole run, routed, before its ECO stage, 342 endpoints, **missed**; ninth pass), -182.7 ps with early data SRAM clocks (220 endpoints, eleventh pass, **missed**); scheduler -53.9 ps, whole run of the routed scheduler before its ECO stage (193 port captures, **missed**; seventh pass) | [ninth pass](runs/msc_ninth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
-| Hold at SS and FF | slack at least 0 | top run J -41.0 ps at FF (552 endpoints, whole run, thirteenth pass, **missed**); scheduler -2.5 ps at FF (thirteenth pass, **missed**); top run I -36.7 ps at FF (60 endpoints, whole run, twelfth pass, **missed**); bank -96.0 ps at FF (twelfth pass, **missed**); top run G -12.8 ps at FF (67 endpoints, whole run, eleventh pass, **missed**); top -22.8 ps at FF (whole run of run F, 70 endpoints, scheduler fill data into the memory hub; passes at SS; flat -84.6 ps at FF inside the banks, -44.9 ps at the scheduler's fill data) (**missed**); bank -61.8 ps at FF (whole run, 310 endpoints, **missed**; ninth pass), -79.8 ps with early data SRAM clocks (eleventh pass); scheduler passes (whole run, seventh pass) | [ninth pass](runs/msc_ninth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
+| Core clock 900 MHz at SS, setup | slack at least 0 | top run J2 +0.4 ps at registers, -20.8 ps at three reset-gated controller outputs (partial run, thirteenth pass, **missed**); top run J -162.6 ps (11 endpoints, whole run, thirteenth pass, **missed**); scheduler -76.6 ps before its ECO stage (whole run, thirteenth pass, **missed**); top run I -68.4 ps (37 endpoints) and -249.7 ps at `mc_slice_ready` (whole run, not finished, twelfth pass, **missed**); bank -88.6 ps with read-pointer copies (whole run, twelfth pass, **missed**); top run G +8.4 ps (whole run of routed run G, eleventh pass); run H3 -269.3 ps at global route (104 um spine, eleventh pass, **missed**); top -26.4 ps (whole run of routed top run F, 6 endpoints; ninth pass), flat across the levels -51.3 ps into u_bank3's request data, -215.8 ps inside the eighth pass's bank (**missed**); bank -181.6 ps (whole run, routed, before its ECO stage, 342 endpoints, **missed**; ninth pass), -182.7 ps with early data SRAM clocks (220 endpoints, eleventh pass, **missed**); scheduler -53.9 ps, whole run of the routed scheduler before its ECO stage (193 port captures, **missed**; seventh pass) | [ninth pass](runs/msc_ninth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
+| Hold at SS and FF | slack at least 0 | top run J2 -33.0 ps at FF (380 endpoints, partial run, thirteenth pass, **missed**); top run J -41.0 ps at FF (552 endpoints, whole run, thirteenth pass, **missed**); scheduler -2.5 ps at FF (thirteenth pass, **missed**); top run I -36.7 ps at FF (60 endpoints, whole run, twelfth pass, **missed**); bank -96.0 ps at FF (twelfth pass, **missed**); top run G -12.8 ps at FF (67 endpoints, whole run, eleventh pass, **missed**); top -22.8 ps at FF (whole run of run F, 70 endpoints, scheduler fill data into the memory hub; passes at SS; flat -84.6 ps at FF inside the banks, -44.9 ps at the scheduler's fill data) (**missed**); bank -61.8 ps at FF (whole run, 310 endpoints, **missed**; ninth pass), -79.8 ps with early data SRAM clocks (eleventh pass); scheduler passes (whole run, seventh pass) | [ninth pass](runs/msc_ninth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
 | Insertion delay | at most 595 ps | flat timing of run F with the eighth pass's routed partitions (ninth pass, SS): latest 718 ps at u_bank3's response queue; bank pins at 285 to 347 ps and their registers 217 to 371 ps after them, scheduler pin at 230 ps, top register groups 559 to 711 ps (**missed**) | `make check-clock-targets`, [ninth pass](runs/msc_ninth_pass.rst) |
 | Skew across the core domain | at most 100 ps | 216 ps across 45,090 sinks of `clk`, flat timing of run F (ninth pass, `make check-clock-targets`), the banks' registers spreading over about 155 ps below their pins (**missed**) | [ninth pass](runs/msc_ninth_pass.rst) |
 | Hold buffers | under 10% of cell area | routed top run J 7.81% (7,544 cells), bank 3.98%, scheduler 4.32% (`make check-cell-mix`, thirteenth pass); routed top run I 8.99% (9,247 cells, `make check-cell-mix`, twelfth pass); routed: bank 8.14% (ninth pass), scheduler 4.45% (seventh pass's route), top 14.51% (12,454 cells in run F, **missed**); run G 14.15% (12,309 cells, `make check-cell-mix`, eleventh pass, **missed**); runs H2 and H3 after the tree stage 6,091 and 6,943 cells (run G 10,023 there), not routed | `make check-cell-mix`, [ninth pass](runs/msc_ninth_pass.rst) |
