@@ -182,3 +182,6 @@ msc_slice/base -D sched_views=build/views_base/msc_sched --out build/signoff/msc
   -14.4 ps at TT (30); SS passes (+7.8 ps).
 - electrical: 47 pins over the slew limit at SS (26 TT, 21 FF; run J 154), the worst the scheduler's ``scan_in[1]``
   at 833 ps.
+- lvs: 2 shorts, VDD to net35114 and ``sched_fill_data[271]``, and net47555 to u_bank3's inside, both among the
+  router's 20 markers (run J 1).
+- clocks: 3 pins over the clock slew limit at TT, the worst ``u_reset/bank_rst_n[3]`` CLK at 73.4 ps.
