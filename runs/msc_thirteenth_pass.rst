@@ -185,3 +185,6 @@ msc_slice/base -D sched_views=build/views_base/msc_sched --out build/signoff/msc
 - lvs: 2 shorts, VDD to net35114 and ``sched_fill_data[271]``, and net47555 to u_bank3's inside, both among the
   router's 20 markers (run J 1).
 - clocks: 3 pins over the clock slew limit at TT, the worst ``u_reset/bank_rst_n[3]`` CLK at 73.4 ps.
+- routing: 20 rule violations (M6 shorts 4, M6 spacing 3, shorts on M2 to M5 against u_bank3's west edge), the
+  router's 20 markers, and 2 shorts in the trace (run J 140 and 29). The partial run ended SIGNOFF PARTIAL with these
+  five checks open; the other checks were not run on run J2.

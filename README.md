@@ -59,7 +59,8 @@ SRAMs early. Figures below name their pass and run.
   on four nets (run J 115), at a peak of 37.8 GB. Its partial run (`--only slack,electrical,clocks,lvs,routing`):
   every register path meets setup at every corner (+0.4 ps at SS), the three reset-gated controller outputs miss by
   20.8 ps, hold -33.0 ps at FF (380 endpoints, the scheduler's fill data into the memory hub), 47 slew pins (worst
-  the scheduler's `scan_in[1]`, 833 ps), 3 clock pins (73.4 ps), 2 shorts in lvs among the router's markers.
+  the scheduler's `scan_in[1]`, 833 ps), 3 clock pins (73.4 ps), 2 shorts in lvs and 20 routing rule violations, the router's markers (run J 140); the
+  other checks were not run on it.
 - Bank and scheduler built again (thirteenth pass, by make from 704f39f's flow): the bank repeats the twelfth pass
   (27 markers, SIGNOFF OPEN with every open item on a pending row, setup -88.6 ps); the scheduler's whole run on its
   routed database before the ECO stage reads SIGNOFF OPEN, 24 checks pass, setup -76.6 ps (106 endpoints,
