@@ -52,6 +52,7 @@ package msc_pkg;
   localparam int SCHED_MREQ_DEPTH = 4;
   localparam int TOP_FILL_DEPTH = 3;
   localparam int SCHED_MCRSP_DEPTH = 5;
+  localparam int MC_REQ_CREDITS_MAX = 255;
 
   // scheduler
   localparam int WBUF_LINES = 64;

@@ -1,5 +1,7 @@
 // Controller request port
-module msc_sched_mc_port (
+module msc_sched_mc_port
+  import msc_pkg::*;
+(
   input  logic         clk,
   input  logic         reset_n,
   input  logic         early_reset_n,
@@ -27,7 +29,9 @@ module msc_sched_mc_port (
   output logic [511:0] req_wdata
 );
 
-  logic [5:0]  credits;
+  localparam int CREDIT_BITS = $clog2(MC_REQ_CREDITS_MAX + 1);
+
+  logic [CREDIT_BITS-1:0] credits;
   logic        stage_valid;
   logic        stage_write;
   logic [29:0] stage_addr;
@@ -36,20 +40,20 @@ module msc_sched_mc_port (
   logic        wdata_load;
   logic        wdata_gclk;
 
-  assign issue = select_valid && ctrl_ready && credits != 6'd0;
+  assign issue = select_valid && ctrl_ready && credits != '0;
 
   // Drop every credit while the controller reports itself not ready,
   // because it keeps none across its own reset.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      credits <= 6'd0;
+      credits <= '0;
       slice_ready <= 1'b0;
     end else begin
       slice_ready <= 1'b1;
       if (!ctrl_ready) begin
-        credits <= 6'd0;
+        credits <= '0;
       end else begin
-        credits <= credits + 6'(req_credit) - 6'(issue);
+        credits <= credits + CREDIT_BITS'(req_credit) - CREDIT_BITS'(issue);
       end
     end
     if (!early_reset_n) begin
