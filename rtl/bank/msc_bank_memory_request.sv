@@ -42,16 +42,20 @@ module msc_bank_memory_request
   logic [29:2]                  wb_line;
   logic [1:0]                   credits;
   logic                         have_credit;
+  logic                         unsent_ready;
+  logic                         fill_turn;
   logic                         capture_clk;
 
   assign have_credit = (credits != 2'd0);
   assign wb_busy = (wb_state != WB_FREE);
 
-  // Send a waiting writeback before any fill request, and hold fill requests
-  // while its data is still being read, so that a later fill of the same line
-  // never reaches memory ahead of the writeback.
-  assign wb_release = have_credit && wb_state == WB_READY;
-  assign sent = have_credit && wb_state == WB_FREE && unsent_valid;
+  // A fill or prefetch request of the line in the writeback buffer waits for
+  // that writeback, so that it never reaches memory ahead of it. Requests of
+  // other lines take turns with the writebacks, so that neither side can hold
+  // the other back without bound.
+  assign unsent_ready = unsent_valid && (wb_state == WB_FREE || unsent_addr != wb_line);
+  assign wb_release = have_credit && wb_state == WB_READY && !(unsent_ready && fill_turn);
+  assign sent = have_credit && unsent_ready && !wb_release;
 
   // track the writeback buffer
   always_ff @(posedge clk) begin
@@ -63,6 +67,17 @@ module msc_bank_memory_request
       wb_state <= WB_ALLOC;
     end else if (wb_capture) begin
       wb_state <= WB_READY;
+    end
+  end
+
+  // give the next contested credit to the side that did not take the last one
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_turn <= 1'b0;
+    end else if (wb_release) begin
+      fill_turn <= 1'b1;
+    end else if (sent) begin
+      fill_turn <= 1'b0;
     end
   end
 
