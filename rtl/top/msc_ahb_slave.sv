@@ -44,6 +44,10 @@ module msc_ahb_slave (
   logic   mapped;
   logic   refused;
   logic   settled;
+  logic   launch;
+  logic   launched;
+  logic [4:0] address_index;
+  logic   address_write;
 
   // synchronize the core reset state and the acknowledge
   msc_sync u_core_up_sync (
@@ -138,28 +142,43 @@ module msc_ahb_slave (
     end
   end
 
-  // hold the address of an accepted transfer
+  // hold the address of an accepted transfer until its request is raised
   always_ff @(posedge hclk) begin
     if (accepting && selected && !refused) begin
-      request_index <= ahb_haddr[6:2];
-      request_write <= ahb_hwrite;
+      address_index <= ahb_haddr[6:2];
+      address_write <= ahb_hwrite;
     end
   end
 
-  // Raise the request with the write data of the first data-phase cycle. The toggle keeps its
-  // value through a reset of either side alone, because the core side takes the toggle's
-  // current value as settled while it is in reset; it is cleared only when both are in reset.
+  // Raise the request once for each accepted transfer. hresetn stays out of this enable,
+  // because its assertion can fall inside the capture window of the edge, and the flag,
+  // the index, the direction and the write data must all take the same decision there.
+  assign launch = core_up && (state == CAPTURE) && settled && !launched;
+
+  always_ff @(posedge hclk) begin
+    if (accepting && selected && !refused) begin
+      launched <= 1'b0;
+    end else if (launch) begin
+      launched <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (launch) begin
+      request_index <= address_index;
+      request_write <= address_write;
+      request_wdata <= ahb_hwdata;
+    end
+  end
+
+  // The toggle keeps its value through a reset of either side alone, because the core side
+  // takes the toggle's current value as settled while it is in reset. It is cleared only when
+  // both are in reset, when no request can be raised.
   always_ff @(posedge hclk) begin
     if (!hresetn && !core_up) begin
       request_toggle <= 1'b0;
-    end else if (hresetn && core_up && (state == CAPTURE) && settled) begin
+    end else if (launch) begin
       request_toggle <= !request_toggle;
-    end
-  end
-
-  always_ff @(posedge hclk) begin
-    if (hresetn && core_up && (state == CAPTURE) && settled) begin
-      request_wdata <= ahb_hwdata;
     end
   end
 
