@@ -23,6 +23,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 
 source sdc/msc_slice_interfaces.sdc
 
+# register handshake, hold
+# Drop hold between clk and hclk, which are unrelated in this mode, so that no edge pairing exists to check. The shift
+# mode keeps the check, since the tester drives both clocks with one waveform and chain 7 crosses from clk to hclk.
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
 # scan inputs in the functional mode
 # A scan input reaches only SI pins of scan flops, through buffers and the partitions' chains, and an SI pin is
 # captured only while scan_en is 1, which this mode never sets. The partitions' timing views keep the setup arcs of

@@ -61,10 +61,6 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # Bound every path from clk to hclk alike, for the acknowledge, the read data and the core reset state.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# Drop hold between the two clocks, which are unrelated, so that no edge pairing exists to check.
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-# Drop hold from clk to hclk for the same reason.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
 # The scheduler builds each request id as a 0 bit, two address bits and a three-bit tag (writes take id 0), so the
 # id's top bit is a constant 0 for which its timing view has no arc, and the top's register of that bit would go
