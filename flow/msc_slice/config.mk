@@ -79,8 +79,9 @@ export PLACE_DENSITY = 0.30
 # The detailed placement optimizer moves cells across fence edges (DPL-0008, 212 cells), so it is left out.
 export ENABLE_DPO = 0
 # The 3.5 um gap over the scheduler fills with the buffers of its buses, so the legalizer searches 108 um along the
-# rows and 108 um up and down, four times its default.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
+# rows and 108 um up and down, four times its default. detailed_placement reads the bound in microns, and a cell that
+# it cannot place within the bound stops the stage.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {108 108}
 
 # Clock tree
 # pre_cts.tcl builds the core clock trunk along the spine and adds its tap nets to CTS_ARGS (-clk_nets), so the tree
