@@ -71,6 +71,9 @@ another.
      - 0
 
 The cache is write-back. Victims are chosen per set by pseudo-LRU (3 bits in flops), an invalid way first.
+Bit 0 chooses between ways 0 and 1 (0) and ways 2 and 3 (1), and bits 1 and 2 the way within each pair.
+All are 0 after a core reset. Every read or write hit and every allocation points bit 0 and the bit of its
+pair away from its way. A miss takes the lowest invalid way, else the pseudo-LRU way, else the lowest way.
 A way that is allocated to an outstanding miss is never chosen as a victim and never hits. A demand read hit
 on a line with the prefetched bit clears the bit and counts as a useful prefetch. A write hit on such a line
 also clears the bit, but does not count as useful.
@@ -108,9 +111,12 @@ The controller port uses valid plus credit in both directions, with a ready leve
 
 The integration resets the controller with ``rst_n``. A fall of ``mc_ctrl_ready`` while the slice is not in
 reset is outside that rule. The slice then drops its request credits, discards read data that has landed
-but not yet left as a fill, and sends no request. When the level rises again it grants its 5 read-data
-credits again. The misses that waited for the lost reads keep their entries, and so their ids, and stay
-unanswered until the next core reset.
+but not yet left as a fill, and sends no request. The level must stay low for at least 5 ``clk`` cycles.
+Requests and ``mc_rsp_credit`` pulses sent before the slice saw the fall can still reach the pins for 4
+cycles after the first edge at which the level is 0. A controller in reset ignores them, so those requests
+are lost with its own state. When the level rises again it grants its 5 read-data credits again. The
+misses that waited for the lost reads keep their entries, and so their ids, and stay unanswered until the
+next core reset.
 
 
 Hops between levels
@@ -221,7 +227,9 @@ Ports
      - in
      - 8
      - per chain
-     - scan chain inputs. Each chain stays in one clock domain.
+     - scan chain inputs. Chains 0 to 6 stay in the ``clk`` domain. Chain 7 ends with the ``hclk`` flops
+       behind a lock-up latch, so in a shift ``hclk`` must rise together with ``clk``, within half a shift
+       period.
    * - ``scan_out``
      - out
      - 8
@@ -779,8 +787,9 @@ the order is free, every listed outcome is allowed, and the testbench must accep
        prefetched clear, parity invalidation, install)
      - the lookup acts on the updated tags, because lookups are two cycles apart and a fill install keeps
        the two lookup slots before it free. For requests the result equals doing them one at a time in
-       transfer order. Whether a lookup of another line sees an install in the same set before or after it
-       is free. It changes only which way a later miss evicts.
+       transfer order, except that a request that waits is passed by younger requests to other lines of
+       its set, which see the set before it acts. Whether a lookup of another line sees an install in the
+       same set before or after it is free. It changes only which way a later miss evicts.
    * - demand read of P whose lookup comes just before P's prefetch fill is installed
      - free between a merge (status 1) and a hit after the install (status 0). The data is the fill's, P is
        fetched once, held in one way, and the read is answered once.
@@ -830,6 +839,9 @@ the order is free, every listed outcome is allowed, and the testbench must accep
          its row, is fetched once as soon as slots and miss entries are free.
        * Each stream tracks one demand tag. It records a new one only after the response to the tracked
          tag has returned, and keeps that response's status: status 1 means missed.
+       * While ``CTRL.prefetch_enable`` is 0, demand reads still train the streams, but no prefetch is
+         made. Once the bit is set again, each confirmed stream fetches the lines after its latest demand
+         read.
    * - data SRAMs wanted in one cycle by a read hit, a write hit, a fill and a victim read
      - the order is free. Only latency changes.
    * - responses of four banks for the return register
@@ -839,8 +851,11 @@ the order is free, every listed outcome is allowed, and the testbench must accep
    * - fills to different banks
      - order free. Fills to one bank keep the scheduler's order.
    * - scheduler picks among waiting entries
-     - promoted entries first, then the open row, then age, within each DRAM bank's timing. Every issue
-       passes each older unpromoted entry, to any DRAM bank, once. An entry passed ``SCHED.age_limit`` times
+     - promoted entries first, oldest first, then the open row, then age, within each DRAM bank's timing.
+       The next entry is chosen at each issue, from the queue before that issue and without the DRAM banks
+       issued in that cycle and the two before it, or in any cycle while none is chosen, and is kept until a
+       request credit issues it. A promotion therefore acts from the following choice. Every issue passes
+       each older unpromoted entry, to any DRAM bank, once. An entry passed ``SCHED.age_limit`` times
        (0 means 16) is promoted. AGE_PROMOTIONS counts the issue once, however many entries it promotes
        (``evt_age_promotion`` is a one-cycle pulse, one bit wide). A promoted entry in one of the four oldest
        queue positions blocks younger entries of its DRAM bank until it is issued. Entries are promoted
@@ -848,24 +863,25 @@ the order is free, every listed outcome is allowed, and the testbench must accep
        2,000 cycles, as derived below.
    * - configuration write while requests are in flight
      - requests in flight use the old or the new value, order free. Requests transferred after the OKAY use
-       the new value.
+       the new value. The spacing after a request sent before a new DRAM_TIMING value reaches the scheduler
+       may follow the old value.
    * - counter read while events occur
      - the value includes every event up to some cycle between the request's arrival in the core and the
        acknowledge. Order free.
 
 The issue bound holds at the reset values of SCHED and DRAM_TIMING, with ``ROQ_DEPTH`` = 16, while the
-controller keeps granting request credits. An entry has at most 15 older entries, and at most 8 younger
-ones are issued before it is promoted. The oldest entry is never blocked, so while entries wait each issue
-follows the previous one within 28 cycles, the longest DRAM spacing (``t_row_miss``, above the 27 cycles of
-``t_write_recovery``). Once the entry is promoted, so are all older ones, and each of them is issued
-within 28 cycles of becoming the oldest. The entry therefore leaves the queue within
-(15 + 8 + 1) x 28 = 672 cycles. The specification's bound of 2,000 cycles also covers the way from the link
-into the queue, the controller's latency and the fill, and the testbench's run ``starvation`` checks it
-from the acceptance of a read to its response.
+controller keeps granting request credits. An entry has at most 15 older entries. At most 8 younger ones
+are issued before it is promoted, and one more that was chosen at the issue that promotes it. The oldest
+entry is never blocked, so while entries wait each issue follows the previous one within 28 cycles, the
+longest DRAM spacing (``t_row_miss``, above the 27 cycles of ``t_write_recovery``). Once the entry is
+promoted, so are all older ones, and each of them is issued within 28 cycles of becoming the oldest. The
+entry therefore leaves the queue within (15 + 9 + 1) x 28 = 700 cycles. The specification's bound of
+2,000 cycles also covers the way from the link into the queue, the controller's latency and the fill, and
+the testbench's run ``starvation`` checks it from the acceptance of a read to its response.
 
-With ``CTRL.prefetch_enable`` = 0 and no two misses overlapping in one set, the status of every request
-follows from the transfer order alone. Otherwise status 0 and 1 may both be right for a read, as the table
-says, but the data never varies.
+With ``CTRL.prefetch_enable`` = 0, and in each set no two overlapping misses and no waiting request, the
+status of every request follows from the transfer order alone. Otherwise status 0 and 1 may both be right
+for a read, as the table says, but the data never varies.
 
 
 Resets

@@ -83,8 +83,10 @@ not lost. What each reset does at the ports is given in ``doc/interface.rst``.
 
 Two modes are constrained: ``func`` (both clocks at speed) and ``shift`` (scan shift, both clocks at
 100 MHz, ``scan_en`` = 1, ``test_mode`` = 1). In ``shift`` the reset synchronizer's output is held
-inactive by ``test_mode``. Scan replaces every functional flop outside the synchronizers. Each chain stays
-within one clock domain, and because the ASAP7 scan flop has only an inverted output, chains invert.
+inactive by ``test_mode``. Scan replaces every functional flop outside the synchronizers. Chains 0 to 6
+stay in the ``clk`` domain. Chain 7 ends with the ``hclk`` flops behind a lock-up latch, so in a shift
+``hclk`` must rise together with ``clk``, within half a shift period. Because the ASAP7 scan flop has only an
+inverted output, chains invert.
 
 
 Address map
@@ -191,8 +193,11 @@ victim replacement, an install); a write to a line that was just chosen as a vic
 line whose dirty victim still waits in the write buffer; and two writebacks of one line. The ordering models
 below check them before the RTL is written.
 
-The DRAM side sets the miss bandwidth. One DDR5-6400 channel of 64 bits peaks at 51.2 GB/s, which is
-0.89 lines per ``clk`` cycle.
+With read misses spread over the four banks and the 32 DRAM banks, and a controller that grants 40 request
+credits and answers one cycle after each request, the slice answers 4 read misses in 7 cycles (0.571 lines
+per cycle, 32.9 GB/s), and one bank alone one in 5 cycles. The banks' slots set this rate, because every
+miss needs a lookup, which owns two cycles, and an install, which needs the two edges before it free of
+lookups. One DDR5-6400 channel of 64 bits carries up to 0.89 lines per ``clk`` cycle (51.2 GB/s).
 
 
 Read-hit pipeline
@@ -354,7 +359,8 @@ margin at a cost of about 2,100 flops and is not built.
 The landing buffers and hop registers are counted in the cell estimates. The fill hop was first sized at
 2 entries and the controller read-data hop at 4, which capped fills at 38.4 and 46.1 GB/s, below the
 channel's 51.2 GB/s. They were deepened to 3 and 5 entries so that both carry one line per cycle. The
-testbench measures only the hit rate (run ``workload``); the fill rate rests on this derivation.
+testbench measures only the hit rate (run ``workload``). The hops are sized above the miss rate under
+"Data flow and units" and do not limit it.
 
 
 Partitions and floorplan
