@@ -90,7 +90,8 @@ Controller port
 The controller port uses valid plus credit in both directions, with a ready level each way for reset.
 
 * The slice sends a request (``mc_req_valid`` for one cycle) only while it holds a request credit. Each
-  ``mc_req_credit`` pulse grants one credit. The controller grants any number.
+  ``mc_req_credit`` pulse grants one credit. The slice holds up to ``MC_REQ_CREDITS_MAX`` = 255 request
+  credits, so the controller must never have more than 255 granted and not yet used.
 * The controller sends read data (``mc_rsp_valid`` for one cycle) only while it holds a read-data credit.
   Each ``mc_rsp_credit`` pulse grants one. The slice grants ``SCHED_MCRSP_DEPTH`` = 5. Only read data uses
   these credits. Writes get no response.
