@@ -853,6 +853,91 @@ module msc_tb;
     drain("credits fast", 20000);
   endtask
 
+  // Wait for the transfer of a read of a line, then for its answer. The latency is counted from the acceptance,
+  // and is -1 if the read was not answered within the limit.
+  task automatic read_answer(line_t line, int limit, output bit accepted, output int latency);
+    int count;
+    accepted = 1'b0;
+    latency = -1;
+    for (count = 0; count < limit && !accepted; count++) begin
+      @(posedge clk);
+      accepted = lk_req_valid && lk_req_ready && lk_req_opcode == LK_OP_READ && lk_req_addr[35:6] == line;
+    end
+    if (!accepted) begin
+      return;
+    end
+    for (count = 0; count < limit + 2 && !model.read_latency.exists(line); count++) begin
+      @(posedge clk);
+    end
+    if (model.read_latency.exists(line)) begin
+      latency = model.read_latency[line];
+    end
+  endtask
+
+  // Let the controller grant a number of request credits at power-up and nothing else, then send one read miss.
+  // The read must reach the controller and be answered within the issue bound of 2,000 cycles.
+  task automatic test_credit_count();
+    int counts[5] = '{63, 64, 65, 128, 255};
+    int credits_before;
+
+    credits_before = controller.credits;
+    controller.latency_min = 5;
+    controller.latency_max = 40;
+    controller.return_percent = 100;
+    foreach (counts[k]) begin
+      line_t line;
+      int first_issue;
+      bit accepted;
+      int latency;
+
+      // power up with the count granted
+      $display("credit_count: controller grants %0d request credits", counts[k]);
+      controller.credits = counts[k];
+      core_reset(6, 0.3, 0.2);
+      for (int i = 0; i < 2000 && !controller.granted; i++) begin
+        @(posedge clk);
+      end
+      if (!controller.granted) begin
+        bench_fail($sformatf("credit_count: controller granted %0d of %0d credits within 2000 cycles",
+                             counts[k] - controller.grant_left, counts[k]));
+      end
+      cycles(10);
+      if (controller.slice_credits != counts[k]) begin
+        bench_fail($sformatf("credit_count: the slice holds %0d credits, %0d granted", controller.slice_credits,
+                             counts[k]));
+      end
+
+      // one read miss
+      first_issue = controller.issued.size();
+      line = make_line(22'h3A00 + k, 9 + 5 * k, k % 4);
+      model.read_latency.delete(line);
+      read_line(line, ST_MISS);
+      read_answer(line, 2000, accepted, latency);
+      if (!accepted) begin
+        bench_fail($sformatf("credit_count: read of line %08h not accepted within 2000 cycles", line));
+      end
+      if (latency < 0 || latency > 2000) begin
+        bench_error($sformatf("credit count %0d", counts[k]),
+                    $sformatf("credit_count: with %0d request credits held, the read of line %08h was not answered within 2000 cycles of its acceptance (%0d controller requests sent)",
+                              counts[k], line, controller.issued.size() - first_issue));
+        continue;
+      end
+      if (!controller.reads_per_line.exists(line)) begin
+        bench_error($sformatf("credit count %0d read", counts[k]),
+                    $sformatf("credit_count: read of line %08h answered without a controller read", line));
+      end
+      $display("credit_count: %0d credits held, read of line %08h answered %0d cycles after its acceptance",
+               counts[k], line, latency);
+
+      // Send eight more misses, two per bank, so that the count moves both ways around the granted number.
+      for (int i = 0; i < 8; i++) begin
+        read_line(make_line(22'h3A10 + 16 * k + i, 40 + i, i % 4), ST_MISS);
+      end
+      drain($sformatf("credit_count with %0d credits", counts[k]), 3000);
+    end
+    controller.credits = credits_before;
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] value;
     bit error;
@@ -1081,6 +1166,132 @@ module msc_tb;
       read_line(mixed_line(i), PIN_ANY);
     end
     drain("fabric_reset read-back", 20000);
+  endtask
+
+  task automatic core_period(real ns);
+    clk_high_ns = $floor(ns * 500.0) / 1000.0;
+    clk_low_ns = ns - clk_high_ns;
+  endtask
+
+  // Forked processes take their inputs and give their results through module variables, because a fork that
+  // captures a task's automatic variables keeps Verilator from flattening the bench and makes its build slow.
+  logic [7:0] cut_offset;
+  real        core_edge;
+
+  // A register read A raises its request, hresetn is sampled 0 at the next hclk edge, and a write B of CTRL has its
+  // address phase in the first cycle after the release. A may be performed once as itself or not at all, and B
+  // as written. Link writes to fresh lines run meanwhile, so that a parity_flip bit set in CTRL at any time, even
+  // for a few cycles, leaves a tag with flipped parity that the read-back answers with status 2.
+  task automatic test_fabric_reset_handshake();
+    logic [7:0] first_offsets[4] = '{REG_READ_HITS, REG_DRAM_TIMING, REG_ID, REG_WRITEBACKS};
+    logic [31:0] sched_value;
+    logic [31:0] timing_value;
+    logic [31:0] parity_start;
+    logic [31:0] value;
+    bit error;
+    int wait_limit_before;
+    int most_waits;
+    int late_trials;
+    real slow_ns;
+    real request_edge;
+    real third_edge;
+
+    reg_write(REG_CTRL, 32'h0);
+    reg_read(REG_SCHED, sched_value);
+    reg_read(REG_DRAM_TIMING, timing_value);
+    reg_read(REG_PARITY_ERRORS, parity_start);
+    wait_limit_before = ahb.wait_limit;
+    most_waits = 0;
+    late_trials = 0;
+    slow_ns = 2.2;
+    for (int trial = 0; trial < 8; trial++) begin
+      logic [7:0] first;
+      logic [31:0] ctrl_value;
+      longint accepted_start;
+      int tag_base;
+
+      first = first_offsets[trial % 4];
+      ctrl_value = 32'(trial % 2);
+      tag_base = 22'h3C00 + 2 * trial;
+
+      // write two fresh lines into every set of every bank
+      accepted_start = driver.accepted;
+      for (int i = 0; i < 512; i++) begin
+        write_line(make_line(tag_base + i / 256, (i / 4) % 64, i % 4), PIN_ANY);
+      end
+      while (driver.accepted < accepted_start + 64 + trial) begin
+        @(posedge clk);
+      end
+
+      // The core takes a request at the third clk edge after the first synchronizer flop samples it. With the core
+      // clock at 2.2 ns that edge falls after B's address phase, two hclk periods after A's request, in most of the
+      // trials, as it does at full speed when the request flag is late on its wire. The limit of 8 wait states
+      // holds only at the specified clocks.
+      core_period(slow_ns);
+      ahb.wait_limit = 16;
+
+      // A read's data phase leaves the write-data bus to the master, so put parity_flip bits on it.
+      ahb.hwdata = 32'h0000_00F0;
+      $display("[%0.3f ns] fabric_reset_handshake: trial %0d, read of 0x%02h cut by a one-cycle fabric reset, then CTRL = 0x%08h",
+               $realtime, trial, first, ctrl_value);
+      cut_offset = first;
+      fork
+        reg_access(cut_offset, 1'b0, '0, 3'd2, forked_value, forked_error);
+      join_none
+      wait_address_phase();
+      @(posedge hclk);
+      request_edge = $realtime;
+      fork
+        begin
+          @(posedge clk);
+          core_edge = $realtime;
+        end
+      join_none
+      #0.1;
+      hresetn = 1'b0;
+      @(posedge hclk);
+      #0.1;
+      hresetn = 1'b1;
+      third_edge = core_edge - request_edge + 2.0 * slow_ns;
+      $display("fabric_reset_handshake: trial %0d, the third clk edge falls %0.2f ns after A's request, %s B's address phase",
+               trial, third_edge, third_edge > 5.0 ? "after" : "before");
+      ahb.transfer({24'h0, REG_CTRL}, 1'b1, ctrl_value, 3'd2, 1'b1, value, error);
+      if (error) begin
+        bench_fail("fabric_reset_handshake: CTRL write in the first cycle after hresetn rose answered ERROR");
+      end
+      if (ahb.last_waits > most_waits) begin
+        most_waits = ahb.last_waits;
+      end
+      cycles(20);
+      core_period(period_ns);
+      ahb.wait_limit = wait_limit_before;
+      if (third_edge > 5.0) begin
+        late_trials++;
+      end
+
+      // B as written, and nothing else changed
+      reg_expect(REG_CTRL, ctrl_value);
+      reg_expect(REG_SCHED, sched_value);
+      reg_expect(REG_DRAM_TIMING, timing_value);
+      reg_expect(REG_ID, ID_VALUE);
+
+      // read the newer line of every set back
+      drain("fabric_reset_handshake writes", 20000);
+      for (int i = 256; i < 512; i++) begin
+        read_line(make_line(tag_base + 1, (i / 4) % 64, i % 4), PIN_ANY);
+      end
+      drain("fabric_reset_handshake read-back", 20000);
+      reg_read(REG_PARITY_ERRORS, value);
+      if (value != parity_start) begin
+        bench_fail($sformatf("fabric_reset_handshake: trial %0d: PARITY_ERRORS rose by %0d", trial,
+                             value - parity_start));
+      end
+    end
+    $display("fabric_reset_handshake: %0d of 8 trials with the third clk edge after B's address phase, CTRL writes took up to %0d wait states",
+             late_trials, most_waits);
+    if (late_trials == 0) begin
+      bench_fail("fabric_reset_handshake: no trial put the core's third clk edge after B's address phase, so the case was not exercised");
+    end
   endtask
 
   task automatic counter_expect(logic [7:0] offset, int expected, string name);
@@ -2031,6 +2242,132 @@ module msc_tb;
     age_promotions_check("starvation stream", promotions_before, first_issue, 1, 1);
   endtask
 
+  // stream of writes and flushes to one DRAM row, with one read slipped in when asked
+  bit    stream_stop;
+  bit    stream_done;
+  bit    stream_read_due;
+  line_t stream_read_line;
+  int    stream_row;
+  int    stream_dram_bank;
+
+  task automatic row_stream();
+    int step;
+    step = 0;
+    stream_done = 1'b0;
+    while (!stream_stop) begin
+      while (driver.pending.size() < 2) begin
+        if (stream_read_due) begin
+          read_line(stream_read_line, ST_MISS);
+          stream_read_due = 1'b0;
+        end else if (step % 2 == 0) begin
+          write_line(make_dram_line(stream_row, stream_dram_bank, (step / 2) % 32), PIN_ANY);
+          step++;
+        end else begin
+          flush_line(make_dram_line(stream_row, stream_dram_bank, (step / 2) % 32), PIN_ANY);
+          step++;
+        end
+      end
+      @(posedge clk);
+    end
+    stream_done = 1'b1;
+  endtask
+
+  // With row A of DRAM bank d open, the link writes and flushes the columns of row A, one request per cycle, and
+  // a read of another row B of the same DRAM bank joins the stream 100 to 700 cycles later. The read must be
+  // answered within the issue bound of 2,000 cycles while the stream goes on. Each round draws d, A, B, the
+  // column and the delay.
+  task automatic test_read_behind_writebacks();
+    int worst;
+    int failures;
+
+    // start from the reset values with 32 request credits and prefetching off
+    drain("read_behind_writebacks setup", 20000);
+    settle(50);
+    controller.credits = 32;
+    controller.latency_min = 5;
+    controller.latency_max = 40;
+    controller.return_percent = 100;
+    controller.in_order = 1'b0;
+    controller.hold_credits = 1'b0;
+    core_reset(6, 0.3, 0.2);
+    wait_core_ready(2000);
+    reg_write(REG_CTRL, 32'h0);
+    reg_expect(REG_SCHED, SCHED_RESET);
+    reg_expect(REG_DRAM_TIMING, DRAM_TIMING_RESET);
+
+    worst = 0;
+    failures = 0;
+    for (int round = 0; round < 8; round++) begin
+      int dram_bank;
+      int row_a;
+      int row_b;
+      int delay;
+      int row_key;
+      longint row_writes_start;
+      longint row_writes_end;
+      line_t line;
+      bit accepted;
+      int latency;
+
+      dram_bank = int'(random_below(32));
+      row_a = int'(random_below(20'h80000));
+      row_b = 20'h80000 + 4096 * round + int'(random_below(4096));
+      line = make_dram_line(row_b, dram_bank, int'(random_below(32)));
+      delay = int'(random_range(100, 700));
+      row_key = int'(make_dram_line(row_a, dram_bank, 0) >> 5);
+
+      // open row A
+      read_line(make_dram_line(row_a, dram_bank, int'(random_below(32))), PIN_ANY);
+      drain("read_behind_writebacks row A read", 5000);
+      row_writes_start = controller.writes_per_row.exists(row_key) ? controller.writes_per_row[row_key] : 0;
+
+      // stream to row A, and the read of row B after the delay
+      $display("[%0.3f ns] read_behind_writebacks: round %0d, DRAM bank %0d, row A %05h, read of line %08h (bank %0d, set %0d, row B %05h) after %0d cycles",
+               $realtime, round, dram_bank, row_a, line, bank_of(line), set_of(line), row_b, delay);
+      model.read_latency.delete(line);
+      stream_stop = 1'b0;
+      stream_read_due = 1'b0;
+      stream_row = row_a;
+      stream_dram_bank = dram_bank;
+      fork
+        row_stream();
+      join_none
+      cycles(delay);
+      stream_read_line = line;
+      stream_read_due = 1'b1;
+      read_answer(line, 2000, accepted, latency);
+      row_writes_end = controller.writes_per_row.exists(row_key) ? controller.writes_per_row[row_key] : 0;
+      stream_stop = 1'b1;
+      while (!stream_done) begin
+        @(posedge clk);
+      end
+
+      if (!accepted) begin
+        bench_fail($sformatf("read_behind_writebacks: read of line %08h not accepted within 2000 cycles", line));
+      end
+      if (latency < 0 || latency > 2000) begin
+        failures++;
+        bench_error($sformatf("held read %0d", round),
+                    $sformatf("read_behind_writebacks: round %0d: read of line %08h not answered within 2000 cycles of its acceptance while %0d writes of row A reached the controller",
+                              round, line, row_writes_end - row_writes_start));
+      end else begin
+        $display("read_behind_writebacks: round %0d: read answered %0d cycles after its acceptance, %0d writes of row A at the controller by then",
+                 round, latency, row_writes_end - row_writes_start);
+        if (latency > worst) begin
+          worst = latency;
+        end
+        if (row_writes_end - row_writes_start < 16) begin
+          bench_error($sformatf("held read %0d stream", round),
+                      $sformatf("read_behind_writebacks: round %0d: only %0d writes of row A reached the controller, so the case was not exercised",
+                                round, row_writes_end - row_writes_start));
+        end
+      end
+      drain("read_behind_writebacks round", 40000);
+      settle(50);
+    end
+    $display("read_behind_writebacks: %0d of 8 reads late, the longest answered in %0d cycles", failures, worst);
+  endtask
+
   // Model cases
 
   // Sets are handed out once per run, so that every case starts from an empty set with a known history.
@@ -2538,12 +2875,24 @@ module msc_tb;
       "mixed": test_mixed();
       "prefetch": test_prefetch();
       "backpressure": test_backpressure();
-      "credits": test_credits();
+      "credits": begin
+        test_credits();
+        test_credit_count();
+      end
+      "credit_count": test_credit_count();
       "core_reset": test_core_reset();
-      "fabric_reset": test_fabric_reset();
+      "fabric_reset": begin
+        test_fabric_reset();
+        test_fabric_reset_handshake();
+      end
+      "fabric_reset_handshake": test_fabric_reset_handshake();
       "registers": test_registers();
       "ordering": test_ordering();
-      "starvation": test_starvation();
+      "starvation": begin
+        test_starvation();
+        test_read_behind_writebacks();
+      end
+      "read_behind_writebacks": test_read_behind_writebacks();
       "model_cases": test_model_cases();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
