@@ -496,3 +496,30 @@ overflowed tiles where no global route was run.
      - n.a.
      - 0
      - SIGNOFF OPEN, 24 checks pass; 93 slew pins; ECO stage stopped for memory
+   * - `bank, fill turns <msc_fourteenth_pass.rst>`_
+     - ``msc_bank`` from synthesis, 45a1ffc, 5 threads
+     - whole ``signoff run``
+     - -280.5
+     - n.a.
+     - -8.7 (FF)
+     - n.a.
+     - 2
+     - 4,027.1 um2 of cells; clocks pass (port skew 35.1 ps); 535 slew pins; 2 M6 shorts at data SRAM 1's west pin edge; SIGNOFF FAIL only on a pending row whose items now pass (removed)
+   * - `top K, legalizer bound <msc_fourteenth_pass.rst>`_
+     - top from synthesis, 0f387f4 with the mended RTL, on the partitions' views after their tree stages
+     - global route
+     - -90.2
+     - -266.9
+     - +10.0 (estimate)
+     - 62
+     - n.a.
+     - legalized within 108 um at every stage; 3 gap buffers; setup miss only at the three reset-gated controller outputs; stage 53 min, 4.2 GB
+   * - `sched, request credits <msc_fourteenth_pass.rst>`_
+     - ``msc_sched`` from synthesis, cf6b9de, 5 threads
+     - whole ``signoff run`` before the ECO stage
+     - -57.9
+     - n.a.
+     - -10.3 (FF)
+     - n.a.
+     - 0
+     - SIGNOFF OPEN, 24 checks pass; 210 slew pins; 25 clock pins over 60 ps (133.2 ps); ECO stage not run

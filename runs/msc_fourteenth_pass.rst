@@ -102,3 +102,59 @@ Scheduler
 pass: its detailed route needs about 20 GB, which the top's detailed route needed at the same time. Views were written
 from the routed database before the ECO stage, with the commands of the Makefile's ``write_views`` (one session a
 corner), to ``build/views_base/msc_sched``.
+
+Top run K: the mended RTL and the legalizer's bound
+---------------------------------------------------
+
+Run K ran from synthesis with the files of 0f387f4 (``make slice-grt SLICE_WORK=build/flow_top_s16 SLICE_CORES=8``) on
+the partitions' views after their tree stages (``make slice-views``, one session a corner), as run J did. Its tree stage
+first stopped on the missing ``DETAIL_PLACEMENT_ARGS`` (574dbfd), which the flow exports to the placement stage alone;
+0f387f4 repeats the bound in ``legalize.tcl``, and the stage ran again from the placement. Every legalization kept
+within the bound (``DPL-0005: Max displacement: +/- 2000 sites horizontally, +/- 400 rows vertically``, that is
+108 um each way), so no stage stopped on it.
+
+======================  ================================  ================================
+Step                    Run J2 (thirteenth pass)          Run K
+======================  ================================  ================================
+Placement's repair      1,810 slew violations,            1,852, 3,986 buffers
+                        3,869 buffers
+Tree stage hold cells   359 functional, 4,123 every path  3 functional, 4,185 every path
+Gap buffers             4 nets                            3 nets
+First global route      80                                62 (M2 27, M3 4, M4 11, M6 20)
+Slew repair             505 pins, 779 buffers             691 pins, 1,114 buffers
+Setup repair            -232.0 to -90.9 ps (3 endpoints,  -248.6 to -90.2 ps (3 endpoints,
+(40 ps margin)          ``mc_req_valid``)                 ``mc_req_valid``, TNS -266.9 ps)
+Hold, functional        983 cells, +1.2 ps                115 cells, +8.4 ps
+Hold, every path        226 cells, -26.7 ps               147 cells, +10.0 ps
+Stage                   42.0 min, 4.3 GB                  53.0 min, 4.2 GB
+======================  ================================  ================================
+
+The setup left after the repair is again only the three controller outputs ANDed with the core reset (found in the
+thirteenth pass and not part of this pass's changes). Run K's detailed route started when the scheduler's had ended
+and took 61 min for its first round on 8 threads beside the partitions' whole runs (23,632 markers; run J2 24,199,
+peak 25.5 GB). It was stopped in its second round, since its remaining rounds, final stage and sign-off could not end
+within the pass; run K's global-route database is kept in its build folder. No top of this pass is routed or signed
+off, and the shift mode's hold check between ``clk`` and ``hclk`` (5f01f6b) has not been run on a routed top.
+
+An early run on the synthesized top with the delivered partition views (``signoff run signoff/msc_slice.toml --early``)
+passes sdc and constrained, and fails exceptions on one entry: the shift mode's bound from ``hclk`` to ``scan_out[7]``
+matches no path, since the synthesized netlist has no scan chains yet (CI's early run, without the partitions'
+Liberty, does not judge paths).
+
+The scheduler's whole run on its routed database before the ECO stage (``signoff run signoff/msc_sched.toml -j 3 -D
+results=build/msc_sched/results/asap7/msc_sched/base --out build/signoff/msc_sched_s16``, 1 h, beside the bank's whole
+run and the top's detailed route) ends SIGNOFF OPEN with 24 checks passed, open only on pending rows: setup -57.9 ps at
+SS (184 endpoints, ``mc_rsp_data`` into the fill buffer's entries; thirteenth pass -76.6 ps), hold -10.3 ps at FF (1
+endpoint), 210 pins over the slew limit (worst the fill buffer's ``stored_data[22]`` D pins at 372 ps; 93), 25 clock
+pins over 60 ps at TT (worst ``u_fill.fill_data[511]`` at 133.2 ps; one pin at 72.6 ps), and the record. Its mutants pass.
+
+Not done in this pass
+---------------------
+
+- Top run K's detailed route, final stage and whole run; the shift mode's hold check between the clocks on a routed
+  top; the top's own checks beside sign-off (cell mix, scan shift, IR spread).
+- The scheduler's ECO stage and its views by make.
+- The ``tool:`` row of the top's IR check was not tried again, since no top reached a final database.
+
+CI (``.ci/run`` in a clean clone of 65b7452 with an empty HOME): 12 passed, 0 failed. The commits after it change the
+run records, the README and ``signoff/pending`` only.

@@ -15,7 +15,16 @@ review of the plan in [doc/design_review.rst](doc/design_review.rst), and the re
 
 ## Status
 
-The design is **not signed off**. The thirteenth pass ([runs/msc_thirteenth_pass.rst](runs/msc_thirteenth_pass.rst))
+The design is **not signed off**. The fourteenth pass ([runs/msc_fourteenth_pass.rst](runs/msc_fourteenth_pass.rst))
+mended three RTL bugs (a request-credit count that wrapped at 64, fill requests held without bound behind writebacks of
+their bank, and the register handshake across a fabric reset), each with a bench test that fails on the RTL before the
+mend; kept the hold check between `clk` and `hclk` in the shift mode; and gave the top's legalizer its 108 um bound in
+microns. It built every level again on a new machine: the bank (2 markers left, was 27; whole run open on setup
+-280.5 ps, hold, slew, 2 shorts and mutants), the scheduler (routed clean; whole run before its ECO stage SIGNOFF OPEN, setup -57.9 ps, 25 clock pins over their
+slew limit; the ECO stage not run), and top run K to its
+global route (62 overflow, setup missed only at the three reset-gated controller outputs). Run K's detailed route,
+final stage and sign-off did not end within the pass, so no top of this pass is signed off, and the shift mode's new
+hold check between the clocks has not yet been run on a routed top. The thirteenth pass ([runs/msc_thirteenth_pass.rst](runs/msc_thirteenth_pass.rst))
 began on a new machine with an empty build folder and built every level again: the bank repeated the twelfth pass's
 build exactly, the scheduler was routed clean again (its ECO stage was stopped for memory), and top run J, with buffers
 at the ends of the gap over the scheduler, routed to 115 markers (run I 675) and had its whole run; run J2, with the
@@ -111,8 +120,8 @@ global-route parasitics: they are estimates. Every open item is listed in [signo
 | Read-hit latency, farthest bank | at most 10 cycles | 8 cycles (fd13cef) | bench `+test=workload` |
 | Coverage, lines and branches | at least 90% | 100% at every level; top again at fd13cef | `signoff run --only coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | top 30 and 18; scheduler 27 and 19; bank 24 and 19 (**missed**, the six survivors change nothing at the slice's ports within the specification; seventh pass, c1eb31f) | `signoff run --only mutants` |
-| Core clock 900 MHz at SS, setup | slack at least 0 | top run J2 +0.4 ps at registers, -20.8 ps at three reset-gated controller outputs (partial run, thirteenth pass, **missed**); top run J -162.6 ps (11 endpoints, whole run, thirteenth pass, **missed**); scheduler -76.6 ps before its ECO stage (whole run, thirteenth pass, **missed**); top run I -68.4 ps (37 endpoints) and -249.7 ps at `mc_slice_ready` (whole run, not finished, twelfth pass, **missed**); bank -88.6 ps with read-pointer copies (whole run, twelfth pass, **missed**); top run G +8.4 ps (whole run of routed run G, eleventh pass); run H3 -269.3 ps at global route (104 um spine, eleventh pass, **missed**); top -26.4 ps (whole run of routed top run F, 6 endpoints; ninth pass), flat across the levels -51.3 ps into u_bank3's request data, -215.8 ps inside the eighth pass's bank (**missed**); bank -181.6 ps (whole run, routed, before its ECO stage, 342 endpoints, **missed**; ninth pass), -182.7 ps with early data SRAM clocks (220 endpoints, eleventh pass, **missed**); scheduler -53.9 ps, whole run of the routed scheduler before its ECO stage (193 port captures, **missed**; seventh pass) | [ninth pass](runs/msc_ninth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
-| Hold at SS and FF | slack at least 0 | top run J2 -33.0 ps at FF (380 endpoints, partial run, thirteenth pass, **missed**); top run J -41.0 ps at FF (552 endpoints, whole run, thirteenth pass, **missed**); scheduler -2.5 ps at FF (thirteenth pass, **missed**); top run I -36.7 ps at FF (60 endpoints, whole run, twelfth pass, **missed**); bank -96.0 ps at FF (twelfth pass, **missed**); top run G -12.8 ps at FF (67 endpoints, whole run, eleventh pass, **missed**); top -22.8 ps at FF (whole run of run F, 70 endpoints, scheduler fill data into the memory hub; passes at SS; flat -84.6 ps at FF inside the banks, -44.9 ps at the scheduler's fill data) (**missed**); bank -61.8 ps at FF (whole run, 310 endpoints, **missed**; ninth pass), -79.8 ps with early data SRAM clocks (eleventh pass); scheduler passes (whole run, seventh pass) | [ninth pass](runs/msc_ninth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
+| Core clock 900 MHz at SS, setup | slack at least 0 | scheduler -57.9 ps before its ECO stage (184 endpoints, whole run, fourteenth pass, **missed**); bank -280.5 ps (323 endpoints, whole run, fourteenth pass, **missed**); top run K -90.2 ps at global route, only at the three reset-gated controller outputs (fourteenth pass, **missed**); top run J2 +0.4 ps at registers, -20.8 ps at three reset-gated controller outputs (partial run, thirteenth pass, **missed**); top run J -162.6 ps (11 endpoints, whole run, thirteenth pass, **missed**); scheduler -76.6 ps before its ECO stage (whole run, thirteenth pass, **missed**); top run I -68.4 ps (37 endpoints) and -249.7 ps at `mc_slice_ready` (whole run, not finished, twelfth pass, **missed**); bank -88.6 ps with read-pointer copies (whole run, twelfth pass, **missed**); top run G +8.4 ps (whole run of routed run G, eleventh pass); run H3 -269.3 ps at global route (104 um spine, eleventh pass, **missed**); top -26.4 ps (whole run of routed top run F, 6 endpoints; ninth pass), flat across the levels -51.3 ps into u_bank3's request data, -215.8 ps inside the eighth pass's bank (**missed**); bank -181.6 ps (whole run, routed, before its ECO stage, 342 endpoints, **missed**; ninth pass), -182.7 ps with early data SRAM clocks (220 endpoints, eleventh pass, **missed**); scheduler -53.9 ps, whole run of the routed scheduler before its ECO stage (193 port captures, **missed**; seventh pass) | [ninth pass](runs/msc_ninth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
+| Hold at SS and FF | slack at least 0 | scheduler -10.3 ps at FF (1 endpoint, fourteenth pass, **missed**); bank -8.7 ps at FF (22 endpoints, whole run, fourteenth pass, **missed**); top run J2 -33.0 ps at FF (380 endpoints, partial run, thirteenth pass, **missed**); top run J -41.0 ps at FF (552 endpoints, whole run, thirteenth pass, **missed**); scheduler -2.5 ps at FF (thirteenth pass, **missed**); top run I -36.7 ps at FF (60 endpoints, whole run, twelfth pass, **missed**); bank -96.0 ps at FF (twelfth pass, **missed**); top run G -12.8 ps at FF (67 endpoints, whole run, eleventh pass, **missed**); top -22.8 ps at FF (whole run of run F, 70 endpoints, scheduler fill data into the memory hub; passes at SS; flat -84.6 ps at FF inside the banks, -44.9 ps at the scheduler's fill data) (**missed**); bank -61.8 ps at FF (whole run, 310 endpoints, **missed**; ninth pass), -79.8 ps with early data SRAM clocks (eleventh pass); scheduler passes (whole run, seventh pass) | [ninth pass](runs/msc_ninth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
 | Insertion delay | at most 595 ps | flat timing of run F with the eighth pass's routed partitions (ninth pass, SS): latest 718 ps at u_bank3's response queue; bank pins at 285 to 347 ps and their registers 217 to 371 ps after them, scheduler pin at 230 ps, top register groups 559 to 711 ps (**missed**) | `make check-clock-targets`, [ninth pass](runs/msc_ninth_pass.rst) |
 | Skew across the core domain | at most 100 ps | 216 ps across 45,090 sinks of `clk`, flat timing of run F (ninth pass, `make check-clock-targets`), the banks' registers spreading over about 155 ps below their pins (**missed**) | [ninth pass](runs/msc_ninth_pass.rst) |
 | Hold buffers | under 10% of cell area | routed top run J 7.81% (7,544 cells), bank 3.98%, scheduler 4.32% (`make check-cell-mix`, thirteenth pass); routed top run I 8.99% (9,247 cells, `make check-cell-mix`, twelfth pass); routed: bank 8.14% (ninth pass), scheduler 4.45% (seventh pass's route), top 14.51% (12,454 cells in run F, **missed**); run G 14.15% (12,309 cells, `make check-cell-mix`, eleventh pass, **missed**); runs H2 and H3 after the tree stage 6,091 and 6,943 cells (run G 10,023 there), not routed | `make check-cell-mix`, [ninth pass](runs/msc_ninth_pass.rst) |
@@ -123,7 +132,7 @@ global-route parasitics: they are estimates. Every open item is listed in [signo
 | Static IR drop | 3% (2% top, 1% partition) | top run J: 6.54% VDD, 3.57% VSS, one node for each partition (`tool:` row, thirteenth pass); top run I: 6.54% VDD, 3.57% VSS under the one-node model again with signoff 1.6d (`tool:` row, twelfth pass); top run G: 5.85% VDD, 4.92% VSS in its whole run under sign-off's one node for each partition (pending `tool:` row); 1.33% VDD, 1.70% VSS with each partition's current spread over its supply vias (`make check-ir-spread`, eleventh pass), which stands in; bank passes (whole run, ninth pass); scheduler 0.71% VDD, 0.68% VSS (seventh pass) | [eleventh pass](runs/msc_eleventh_pass.rst), [ninth pass](runs/msc_ninth_pass.rst) |
 | Spine cuts of the plan | routable | run J (thirteenth pass): global route 456 overflow, 115 markers after six rounds, none across the scheduler, 102 at the lower channel's mouth; whole run 140 rule violations and 29 shorts in routing, 1 in lvs (**missed**); run J2: 80 overflow at its first global route; run I (twelfth pass): global route 1,159 overflow, six rounds of detailed route left 675 markers, 456 on two nets across the scheduler and 187 at the lower channel's mouth (**missed**); run G (tenth pass): global route 5,992 overflow, detailed route of three rounds left 10,889 markers, most in the spine around the memory hub (x 250 to 350 um, y 150 to 300 um), 525 shorts in its whole run (**missed**); run H3 with a 104 um spine (eleventh pass): first global route 4,576 overflow, nearly none in the spine, most at the scheduler's north edge (**missed**) | [tenth pass](runs/msc_tenth_pass.rst), [eleventh pass](runs/msc_eleventh_pass.rst) |
 
-Found in the third to thirteenth passes and not yet fixed:
+Found in the third to fourteenth passes and not yet fixed:
 
 - Run J's setup miss: the repair buffers a long net of the scheduler's fill data in a chain over the lower bank row,
   the gap and the channel, and the move of cells off those obstacles sent the chain's links to x 79, 303, 164 and
@@ -162,6 +171,14 @@ Found in the third to thirteenth passes and not yet fixed:
 - The scheduler was routed again by `make` (thirteenth pass), but its ECO stage was stopped for memory before its
   detailed route, so its views by `make` (from the ECO stage's second round) were not written; run J's final stage and
   whole run read views written from its routed database before the ECO stage.
+- The AHB slave still resets its state machine and bus outputs synchronously on `hresetn`. An assertion inside an
+  edge's capture window that is released before the next edge can leave them split between their reset and next
+  values, which can lose or delay the next access on the bus (fourteenth pass, by reasoning; no test). The access
+  itself can no longer be split, and the bench's handshake test models a late request flag by a slowed core clock.
+- The bank's fill-turn flag after a reset survives as a control mutant; which side takes the first contested credit
+  is left free by the specification.
+- The bank's worst setup path (the tag pipeline's fill push into the response queue) read -280.5 ps in the fourteenth
+  pass's build at 5 threads against -88.6 ps at 4 threads in the thirteenth, with the same RTL on that path; not traced.
 - The bench's check of AGE_PROMOTIONS on the starvation stream rests on its one seed, which passes the row B
   read eight times before it leaves.
 
@@ -172,7 +189,9 @@ congestion report; and the bank's data SRAMs take their write-data and address s
 registers (b8b7530), for the setup miss of 215.8 ps at the data SRAMs' write data in the eighth pass's whole run of
 the bank, with no change to any SRAM access. A third, one copy of the bank's selects for each data SRAM (2b6102d),
 was built, found worse and reverted (63c1952). A fourth gives the bank four copies of the fill buffer's read pointer
-(4bf6792), for the response queue's select from it, which missed setup by 182.7 ps in the eleventh pass's bank. AGE_PROMOTIONS now counts, as the RTL does, each issue that promotes entries once, and the
+(4bf6792), for the response queue's select from it, which missed setup by 182.7 ps in the eleventh pass's bank. The fourteenth pass mended three bugs, each found by a failing input: the scheduler's request-credit count
+(cf6b9de), the bank's fill requests behind writebacks (45a1ffc) and the AHB slave's handshake across a fabric reset
+(ac4aedf). AGE_PROMOTIONS now counts, as the RTL does, each issue that promotes entries once, and the
 bench checks it. The partitions' outlines at the freeze are 199.8 x 95.04 um (bank) and 230.04 x 81.54 um
 (scheduler), derived in [doc/plan.rst](doc/plan.rst) ("Outlines at RTL freeze"). The die was 481.572 x 343.98 um
 at the freeze, 509.544 x 363.96 um once the spine was raised to 88 um in the second pass, and is 531.846 x 379.89 um
