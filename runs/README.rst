@@ -523,3 +523,12 @@ overflowed tiles where no global route was run.
      - n.a.
      - 0
      - SIGNOFF OPEN, 24 checks pass; 210 slew pins; 25 clock pins over 60 ps (133.2 ps); ECO stage not run
+   * - `top K, routed <msc_fifteenth_pass.rst>`_
+     - run K's global route (0f387f4); final stage on the delivered views, the scheduler's before its ECO stage
+     - whole ``signoff run``
+     - +25.7
+     - n.a.
+     - -35.4 (FF); shift -362.1 (SS)
+     - 62
+     - 41
+     - 7,861 hold cells (8.16%); detailed route six rounds, 2 h 31 min on 8 threads, 26.3 GB; 2 shorts in lvs; shift-mode hold between ``hclk`` and ``clk`` missed; drc passes; SIGNOFF FAIL only on drc's pending row (removed), 21 checks pass

@@ -7,7 +7,7 @@ the memory hub and an AHB-Lite register slave. It places two hardened partitions
 (four copies, each with four 64x28 tag SRAMs and four 256x128 data SRAMs) and the scheduler `msc_sched`
 (a reorder queue and a 64-line write buffer in eight 64x64 register files).
 
-![The routed top without its power grid: four bank copies, the scheduler, the spine with the memory hub's buses on M6 and M7 (run: thirteenth pass, top run J, 115 markers left)](runs/msc_thirteenth_pass_top_route.png)
+![The routed top without its power grid: four bank copies, the scheduler, the spine with the memory hub's buses on M6 and M7 (run: fifteenth pass, top run K, 41 markers left)](runs/msc_fifteenth_pass_top_route.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst), the
 review of the plan in [doc/design_review.rst](doc/design_review.rst), and the record of runs in
@@ -15,7 +15,7 @@ review of the plan in [doc/design_review.rst](doc/design_review.rst), and the re
 
 ## Status
 
-The design is **not signed off**. The fourteenth pass ([runs/msc_fourteenth_pass.rst](runs/msc_fourteenth_pass.rst))
+The design is **not signed off**. The fifteenth pass ([runs/msc_fifteenth_pass.rst](runs/msc_fifteenth_pass.rst)) routed top run K (the fourteenth pass's mended RTL, constraints and legalizer bound; 41 markers left after six rounds) and ran its final stage and whole sign-off run on the delivered partition views: SIGNOFF FAIL only on the drc check's pending row, whose items now pass (removed), so 21 checks pass and every other check is open on a pending row. Setup is met at every corner and mode (+25.7 ps at SS), the three reset-gated controller outputs among them; hold misses in the functional mode by up to 35.4 ps at FF (the scheduler's fill data into the memory hub), and the shift mode's hold check between `hclk` and `clk`, run on a routed top for the first time, misses by 362.1 ps at SS (64 endpoints) and at `scan_out[7]` by 332.0 ps, because the `hclk` tree is about 470 ps shorter than the top's `clk` taps and the flow repairs hold on the functional constraints alone. That miss is listed, not mended. The scheduler's ECO stage was started again and stopped for memory in its detailed route, so its views by `make` are still not written. The bank's worst setup path (-280.5 ps) was traced to 84 um of wire between the response queue's select and its output registers, driven by one BUFx3. The fourteenth pass ([runs/msc_fourteenth_pass.rst](runs/msc_fourteenth_pass.rst))
 mended three RTL bugs (a request-credit count that wrapped at 64, fill requests held without bound behind writebacks of
 their bank, and the register handshake across a fabric reset), each with a bench test that fails on the RTL before the
 mend; kept the hold check between `clk` and `hclk` in the shift mode; and gave the top's legalizer its 108 um bound in
@@ -24,7 +24,7 @@ microns. It built every level again on a new machine: the bank (2 markers left, 
 slew limit; the ECO stage not run), and top run K to its
 global route (62 overflow, setup missed only at the three reset-gated controller outputs). Run K's detailed route,
 final stage and sign-off did not end within the pass, so no top of this pass is signed off, and the shift mode's new
-hold check between the clocks has not yet been run on a routed top. The thirteenth pass ([runs/msc_thirteenth_pass.rst](runs/msc_thirteenth_pass.rst))
+hold check between the clocks was not run on a routed top in that pass. The thirteenth pass ([runs/msc_thirteenth_pass.rst](runs/msc_thirteenth_pass.rst))
 began on a new machine with an empty build folder and built every level again: the bank repeated the twelfth pass's
 build exactly, the scheduler was routed clean again (its ECO stage was stopped for memory), and top run J, with buffers
 at the ends of the gap over the scheduler, routed to 115 markers (run I 675) and had its whole run; run J2, with the
@@ -38,6 +38,7 @@ model cannot serve the partitions, raised the spine to 104 um with the top's clo
 hold repair split into functional and shift paths (runs H, H2 and H3, not yet routed), and clocked the bank's data
 SRAMs early. Figures below name their pass and run.
 
+- Top run K (fourteenth pass to its global route with the files of 0f387f4 on the partitions' views after their tree stages; detailed route, final stage on the delivered views, the scheduler's before its ECO stage, and whole run with the sign-off files of 5896839, fifteenth pass): 41 markers after six rounds of detailed route (2 h 31 min on 8 threads, 26.3 GB), on seven nets at the upper banks' inner edges. Whole run: SIGNOFF FAIL only on the drc check's pending row, whose items now pass (the row is removed), so 21 checks pass and the rest are open on pending rows. Setup +25.7 ps at SS, met at every corner and mode; functional hold -35.4 ps at FF (813 endpoints), -21.2 ps at TT and -2.2 ps at SS, the scheduler's fill data into the memory hub (the top was repaired against the scheduler's tree-stage views); shift-mode hold between `hclk` and `clk` -362.1 ps at SS (64 endpoints) and `scan_out[7]` -332.0 ps; 51 slew pins (worst `u_sched/mreq_data[242]`, 366.6 ps); 10 clock pins over 60 ps at TT (worst `u_reset/bank_rst_n[3]`, 119.2 ps); lvs 2 shorts at the router's markers; routing 41 rule violations and 5 shorts in the trace, the router's markers; drc passes (411 of 2,052 windows); ir (`tool:` row, tried again: 6.54% and 3.57% at one node for each partition); macros (the tree-stage abstracts); levels and record. Hold cells 8.16%, all 8 chains flush and the scan input cones pass, and the IR drop with the partitions' current spread reads 1.75% and 1.35% (own checks).
 - Top (run G, built in the tenth pass with the files of 8da25aa on the ninth pass's bank views and the eighth
   pass's scheduler views; whole run with the sign-off files of 8094f8d, eleventh pass): SIGNOFF FAIL, 20 checks
   pass. crossings failed on an entry that named the last flop of chain 7 in run F; the entry now names every
@@ -120,19 +121,26 @@ global-route parasitics: they are estimates. Every open item is listed in [signo
 | Read-hit latency, farthest bank | at most 10 cycles | 8 cycles (fd13cef) | bench `+test=workload` |
 | Coverage, lines and branches | at least 90% | 100% at every level; top again at fd13cef | `signoff run --only coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | top 30 and 18; scheduler 27 and 19; bank 24 and 19 (**missed**, the six survivors change nothing at the slice's ports within the specification; seventh pass, c1eb31f) | `signoff run --only mutants` |
-| Core clock 900 MHz at SS, setup | slack at least 0 | scheduler -57.9 ps before its ECO stage (184 endpoints, whole run, fourteenth pass, **missed**); bank -280.5 ps (323 endpoints, whole run, fourteenth pass, **missed**); top run K -90.2 ps at global route, only at the three reset-gated controller outputs (fourteenth pass, **missed**); top run J2 +0.4 ps at registers, -20.8 ps at three reset-gated controller outputs (partial run, thirteenth pass, **missed**); top run J -162.6 ps (11 endpoints, whole run, thirteenth pass, **missed**); scheduler -76.6 ps before its ECO stage (whole run, thirteenth pass, **missed**); top run I -68.4 ps (37 endpoints) and -249.7 ps at `mc_slice_ready` (whole run, not finished, twelfth pass, **missed**); bank -88.6 ps with read-pointer copies (whole run, twelfth pass, **missed**); top run G +8.4 ps (whole run of routed run G, eleventh pass); run H3 -269.3 ps at global route (104 um spine, eleventh pass, **missed**); top -26.4 ps (whole run of routed top run F, 6 endpoints; ninth pass), flat across the levels -51.3 ps into u_bank3's request data, -215.8 ps inside the eighth pass's bank (**missed**); bank -181.6 ps (whole run, routed, before its ECO stage, 342 endpoints, **missed**; ninth pass), -182.7 ps with early data SRAM clocks (220 endpoints, eleventh pass, **missed**); scheduler -53.9 ps, whole run of the routed scheduler before its ECO stage (193 port captures, **missed**; seventh pass) | [ninth pass](runs/msc_ninth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
-| Hold at SS and FF | slack at least 0 | scheduler -10.3 ps at FF (1 endpoint, fourteenth pass, **missed**); bank -8.7 ps at FF (22 endpoints, whole run, fourteenth pass, **missed**); top run J2 -33.0 ps at FF (380 endpoints, partial run, thirteenth pass, **missed**); top run J -41.0 ps at FF (552 endpoints, whole run, thirteenth pass, **missed**); scheduler -2.5 ps at FF (thirteenth pass, **missed**); top run I -36.7 ps at FF (60 endpoints, whole run, twelfth pass, **missed**); bank -96.0 ps at FF (twelfth pass, **missed**); top run G -12.8 ps at FF (67 endpoints, whole run, eleventh pass, **missed**); top -22.8 ps at FF (whole run of run F, 70 endpoints, scheduler fill data into the memory hub; passes at SS; flat -84.6 ps at FF inside the banks, -44.9 ps at the scheduler's fill data) (**missed**); bank -61.8 ps at FF (whole run, 310 endpoints, **missed**; ninth pass), -79.8 ps with early data SRAM clocks (eleventh pass); scheduler passes (whole run, seventh pass) | [ninth pass](runs/msc_ninth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
+| Core clock 900 MHz at SS, setup | slack at least 0 | top run K +25.7 ps, met at every corner and mode, the three reset-gated controller outputs among them (whole run, fifteenth pass); scheduler -57.9 ps before its ECO stage (184 endpoints, whole run, fourteenth pass, **missed**); bank -280.5 ps (323 endpoints, whole run, fourteenth pass, **missed**); top run K -90.2 ps at global route, only at the three reset-gated controller outputs (fourteenth pass, **missed**); top run J2 +0.4 ps at registers, -20.8 ps at three reset-gated controller outputs (partial run, thirteenth pass, **missed**); top run J -162.6 ps (11 endpoints, whole run, thirteenth pass, **missed**); scheduler -76.6 ps before its ECO stage (whole run, thirteenth pass, **missed**); top run I -68.4 ps (37 endpoints) and -249.7 ps at `mc_slice_ready` (whole run, not finished, twelfth pass, **missed**); bank -88.6 ps with read-pointer copies (whole run, twelfth pass, **missed**); top run G +8.4 ps (whole run of routed run G, eleventh pass); run H3 -269.3 ps at global route (104 um spine, eleventh pass, **missed**); top -26.4 ps (whole run of routed top run F, 6 endpoints; ninth pass), flat across the levels -51.3 ps into u_bank3's request data, -215.8 ps inside the eighth pass's bank (**missed**); bank -181.6 ps (whole run, routed, before its ECO stage, 342 endpoints, **missed**; ninth pass), -182.7 ps with early data SRAM clocks (220 endpoints, eleventh pass, **missed**); scheduler -53.9 ps, whole run of the routed scheduler before its ECO stage (193 port captures, **missed**; seventh pass) | [ninth pass](runs/msc_ninth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
+| Hold at SS and FF | slack at least 0 | top run K -35.4 ps at FF (813 endpoints, the scheduler's fill data into the memory hub) and -2.2 ps at SS in the functional mode; shift mode -362.1 ps at SS between `hclk` and `clk` (64 endpoints) and -332.0 ps at `scan_out[7]` (whole run, fifteenth pass, **missed**); scheduler -10.3 ps at FF (1 endpoint, fourteenth pass, **missed**); bank -8.7 ps at FF (22 endpoints, whole run, fourteenth pass, **missed**); top run J2 -33.0 ps at FF (380 endpoints, partial run, thirteenth pass, **missed**); top run J -41.0 ps at FF (552 endpoints, whole run, thirteenth pass, **missed**); scheduler -2.5 ps at FF (thirteenth pass, **missed**); top run I -36.7 ps at FF (60 endpoints, whole run, twelfth pass, **missed**); bank -96.0 ps at FF (twelfth pass, **missed**); top run G -12.8 ps at FF (67 endpoints, whole run, eleventh pass, **missed**); top -22.8 ps at FF (whole run of run F, 70 endpoints, scheduler fill data into the memory hub; passes at SS; flat -84.6 ps at FF inside the banks, -44.9 ps at the scheduler's fill data) (**missed**); bank -61.8 ps at FF (whole run, 310 endpoints, **missed**; ninth pass), -79.8 ps with early data SRAM clocks (eleventh pass); scheduler passes (whole run, seventh pass) | [ninth pass](runs/msc_ninth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
 | Insertion delay | at most 595 ps | flat timing of run F with the eighth pass's routed partitions (ninth pass, SS): latest 718 ps at u_bank3's response queue; bank pins at 285 to 347 ps and their registers 217 to 371 ps after them, scheduler pin at 230 ps, top register groups 559 to 711 ps (**missed**) | `make check-clock-targets`, [ninth pass](runs/msc_ninth_pass.rst) |
 | Skew across the core domain | at most 100 ps | 216 ps across 45,090 sinks of `clk`, flat timing of run F (ninth pass, `make check-clock-targets`), the banks' registers spreading over about 155 ps below their pins (**missed**) | [ninth pass](runs/msc_ninth_pass.rst) |
-| Hold buffers | under 10% of cell area | routed top run J 7.81% (7,544 cells), bank 3.98%, scheduler 4.32% (`make check-cell-mix`, thirteenth pass); routed top run I 8.99% (9,247 cells, `make check-cell-mix`, twelfth pass); routed: bank 8.14% (ninth pass), scheduler 4.45% (seventh pass's route), top 14.51% (12,454 cells in run F, **missed**); run G 14.15% (12,309 cells, `make check-cell-mix`, eleventh pass, **missed**); runs H2 and H3 after the tree stage 6,091 and 6,943 cells (run G 10,023 there), not routed | `make check-cell-mix`, [ninth pass](runs/msc_ninth_pass.rst) |
+| Hold buffers | under 10% of cell area | routed top run K 8.16% (7,861 cells, `make check-cell-mix`, fifteenth pass); routed top run J 7.81% (7,544 cells), bank 3.98%, scheduler 4.32% (`make check-cell-mix`, thirteenth pass); routed top run I 8.99% (9,247 cells, `make check-cell-mix`, twelfth pass); routed: bank 8.14% (ninth pass), scheduler 4.45% (seventh pass's route), top 14.51% (12,454 cells in run F, **missed**); run G 14.15% (12,309 cells, `make check-cell-mix`, eleventh pass, **missed**); runs H2 and H3 after the tree stage 6,091 and 6,943 cells (run G 10,023 there), not routed | `make check-cell-mix`, [ninth pass](runs/msc_ninth_pass.rst) |
 | Utilization bank / scheduler | 54% / 52% | routed: bank 53.9% (ninth pass), scheduler 52.6% (seventh pass's route) | `make check-floorplan-targets`, [ninth pass](runs/msc_ninth_pass.rst) |
 | Plain channels between partitions | at most 12 um | 11.8 um between the bank columns; the die's margins beside the outer banks (73.6 and 24.5 um) and south of the lower banks (85.4 um) are plain and wider (**missed**; routed top run F, ninth pass) | `make check-floorplan-targets`, [ninth pass](runs/msc_ninth_pass.rst) |
 | SLVT share | at most 28% of cells | routed: bank 8.57%, top 8.91% (ninth pass), scheduler 6.30% (seventh pass's route) | `make check-cell-mix`, [ninth pass](runs/msc_ninth_pass.rst) |
-| Scan | every chain flushes | routed top run J with this pass's bank and scheduler (thirteenth pass): bank 4 chains of 1,506, scheduler 4 of 2,587 to 2,588, top 8 of 4,339 to 6,989 flops, scan input cones pass; routed levels (eleventh pass, on the ninth pass's bank, the seventh pass's scheduler and top run G; tenth pass on run F): bank 4 chains of 1,505, scheduler 4 of 2,587 to 2,588, top 8 chains through the partitions in the RTL's order, then the top's flops, 4,337 to 6,987 flops, chain 7 ending on the 64 `hclk` flops behind a lock-up latch; scan input cones pass | `make check-scan-shift`, [tenth pass](runs/msc_tenth_pass.rst) |
-| Static IR drop | 3% (2% top, 1% partition) | top run J: 6.54% VDD, 3.57% VSS, one node for each partition (`tool:` row, thirteenth pass); top run I: 6.54% VDD, 3.57% VSS under the one-node model again with signoff 1.6d (`tool:` row, twelfth pass); top run G: 5.85% VDD, 4.92% VSS in its whole run under sign-off's one node for each partition (pending `tool:` row); 1.33% VDD, 1.70% VSS with each partition's current spread over its supply vias (`make check-ir-spread`, eleventh pass), which stands in; bank passes (whole run, ninth pass); scheduler 0.71% VDD, 0.68% VSS (seventh pass) | [eleventh pass](runs/msc_eleventh_pass.rst), [ninth pass](runs/msc_ninth_pass.rst) |
-| Spine cuts of the plan | routable | run J (thirteenth pass): global route 456 overflow, 115 markers after six rounds, none across the scheduler, 102 at the lower channel's mouth; whole run 140 rule violations and 29 shorts in routing, 1 in lvs (**missed**); run J2: 80 overflow at its first global route; run I (twelfth pass): global route 1,159 overflow, six rounds of detailed route left 675 markers, 456 on two nets across the scheduler and 187 at the lower channel's mouth (**missed**); run G (tenth pass): global route 5,992 overflow, detailed route of three rounds left 10,889 markers, most in the spine around the memory hub (x 250 to 350 um, y 150 to 300 um), 525 shorts in its whole run (**missed**); run H3 with a 104 um spine (eleventh pass): first global route 4,576 overflow, nearly none in the spine, most at the scheduler's north edge (**missed**) | [tenth pass](runs/msc_tenth_pass.rst), [eleventh pass](runs/msc_eleventh_pass.rst) |
+| Scan | every chain flushes | routed top run K with the fourteenth pass's bank and scheduler (fifteenth pass): bank 4 chains of 1,506 to 1,507, scheduler 4 of 2,588 to 2,589, top 8 of 4,339 to 6,997 flops, scan input cones pass; routed top run J with this pass's bank and scheduler (thirteenth pass): bank 4 chains of 1,506, scheduler 4 of 2,587 to 2,588, top 8 of 4,339 to 6,989 flops, scan input cones pass; routed levels (eleventh pass, on the ninth pass's bank, the seventh pass's scheduler and top run G; tenth pass on run F): bank 4 chains of 1,505, scheduler 4 of 2,587 to 2,588, top 8 chains through the partitions in the RTL's order, then the top's flops, 4,337 to 6,987 flops, chain 7 ending on the 64 `hclk` flops behind a lock-up latch; scan input cones pass | `make check-scan-shift`, [tenth pass](runs/msc_tenth_pass.rst) |
+| Static IR drop | 3% (2% top, 1% partition) | top run K: 6.54% VDD, 3.57% VSS under sign-off's one node for each partition (`tool:` row tried again, fifteenth pass); 1.75% VDD, 1.35% VSS with the partitions' current spread (`make check-ir-spread`, passes); top run J: 6.54% VDD, 3.57% VSS, one node for each partition (`tool:` row, thirteenth pass); top run I: 6.54% VDD, 3.57% VSS under the one-node model again with signoff 1.6d (`tool:` row, twelfth pass); top run G: 5.85% VDD, 4.92% VSS in its whole run under sign-off's one node for each partition (pending `tool:` row); 1.33% VDD, 1.70% VSS with each partition's current spread over its supply vias (`make check-ir-spread`, eleventh pass), which stands in; bank passes (whole run, ninth pass); scheduler 0.71% VDD, 0.68% VSS (seventh pass) | [eleventh pass](runs/msc_eleventh_pass.rst), [ninth pass](runs/msc_ninth_pass.rst) |
+| Spine cuts of the plan | routable | run K (fourteenth and fifteenth passes): global route 62 overflow, 41 markers after six rounds on seven nets at the upper banks' inner edges; whole run 41 routing rule violations, 2 shorts in lvs (**missed**); run J (thirteenth pass): global route 456 overflow, 115 markers after six rounds, none across the scheduler, 102 at the lower channel's mouth; whole run 140 rule violations and 29 shorts in routing, 1 in lvs (**missed**); run J2: 80 overflow at its first global route; run I (twelfth pass): global route 1,159 overflow, six rounds of detailed route left 675 markers, 456 on two nets across the scheduler and 187 at the lower channel's mouth (**missed**); run G (tenth pass): global route 5,992 overflow, detailed route of three rounds left 10,889 markers, most in the spine around the memory hub (x 250 to 350 um, y 150 to 300 um), 525 shorts in its whole run (**missed**); run H3 with a 104 um spine (eleventh pass): first global route 4,576 overflow, nearly none in the spine, most at the scheduler's north edge (**missed**) | [tenth pass](runs/msc_tenth_pass.rst), [eleventh pass](runs/msc_eleventh_pass.rst) |
 
-Found in the third to fourteenth passes and not yet fixed:
+Found in the third to fifteenth passes and not yet fixed:
+
+- The shift mode's hold between `hclk` and `clk` (fifteenth pass, run K): the AHB slave's `hclk` tree reaches its
+  registers 70 ps after the port at SS, and the top's `clk` registers about 540 ps after theirs, at the end of the
+  serial trunk and its delay chain. With one tester waveform on both clocks every path from an `hclk` register into a
+  `clk` register misses hold (-362.1 ps at SS, 64 endpoints), as does `scan_out[7]` (-332.0 ps). The flow repairs hold
+  on the functional constraints, where these paths are false. An `hclk` trunk delayed to the `clk` taps' latency is
+  the change this points to; the AHB port budgets refer to an `hclk` register and would follow it.
 
 - Run J's setup miss: the repair buffers a long net of the scheduler's fill data in a chain over the lower bank row,
   the gap and the channel, and the move of cells off those obstacles sent the chain's links to x 79, 303, 164 and
@@ -168,9 +176,10 @@ Found in the third to fourteenth passes and not yet fixed:
   stands in. Current density is not checked.
 - lvs on the top joins VDD, VSS and two signal nets at (9.99, 181.98) um on M5 in runs E, F and G, where the
   GDS's metal is the enclosure of the grid's VIA45 on a VDD stack, wider than the database's; not traced further.
-- The scheduler was routed again by `make` (thirteenth pass), but its ECO stage was stopped for memory before its
-  detailed route, so its views by `make` (from the ECO stage's second round) were not written; run J's final stage and
-  whole run read views written from its routed database before the ECO stage.
+- The scheduler's ECO stage was stopped for memory in the thirteenth pass before its detailed route and in the
+  fifteenth pass in its first round's detailed route (16,972 markers at 80% of the first round, for 341 nets), so its
+  views by `make` (from the ECO stage's second round) were not written; runs J and K read in their final stages and
+  whole runs views written from its routed database before the ECO stage.
 - The AHB slave still resets its state machine and bus outputs synchronously on `hresetn`. An assertion inside an
   edge's capture window that is released before the next edge can leave them split between their reset and next
   values, which can lose or delay the next access on the bus (fourteenth pass, by reasoning; no test). The access
@@ -178,7 +187,10 @@ Found in the third to fourteenth passes and not yet fixed:
 - The bank's fill-turn flag after a reset survives as a control mutant; which side takes the first contested credit
   is left free by the specification.
 - The bank's worst setup path (the tag pipeline's fill push into the response queue) read -280.5 ps in the fourteenth
-  pass's build at 5 threads against -88.6 ps at 4 threads in the thirteenth, with the same RTL on that path; not traced.
+  pass's build against -88.6 ps in the thirteenth. Traced in the fifteenth pass: the response queue's output registers
+  stand by their ports on the bank's south edge and their select beside the fill buffer, 84 um away, and one BUFx3 of
+  the placement's repair drives that wire (973 ps of transition, 326 ps of wire delay at `rsp_data[393]`); the same
+  nets make the bank's 535 slew pins. The flow's slew repair did not split them.
 - The bench's check of AGE_PROMOTIONS on the starvation stream rests on its one seed, which passes the row B
   read eight times before it leaves.
 
