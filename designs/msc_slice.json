@@ -8,6 +8,7 @@
     "rtl/common/msc_ram_wbuf.sv",
     "rtl/common/msc_reset_sync.sv",
     "rtl/common/msc_sync.sv",
+    "rtl/common/msc_sync_falling.sv",
     "rtl/bank/*.sv",
     "rtl/sched/*.sv",
     "rtl/top/*.sv"

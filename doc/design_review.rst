@@ -93,7 +93,8 @@ named by its plusargs, as listed in the bench entry of ``designs/msc_slice.json`
      - A release synchronizer on ``hresetn`` held the slave in reset two cycles too long, so a write in the
        first cycle was answered OKAY and not performed.
      - serious
-     - ``hresetn`` used directly as a synchronous reset and timed as an input on ``hclk``.
+     - ``hresetn`` sampled once a cycle on the falling edge of ``hclk``, every flop of the slave following that
+       sample, and the slave stepping as when idle while the sample shows the reset.
      - ``+test=fabric_reset``: write and read in the first cycle after ``hresetn`` rises (passes)
    * - R8
      - ``lk_req_ready`` stayed high for an edge after the reset took effect, so a request was accepted into a

@@ -213,7 +213,8 @@ Ports
      - in
      - 1
      - ``hclk``
-     - fabric reset, active low, released in step with ``hclk``
+     - fabric reset, active low, asserted at any time and released in step with ``hclk``. Must stay low for
+       at least one ``hclk`` cycle.
    * - ``scan_en``
      - in
      - 1
@@ -721,8 +722,8 @@ over each time a younger entry, to any DRAM bank, is issued.
 Register handshake
 ------------------
 
-The slave captures each access in its data phase and toggles a request flag into ``clk`` through a two-flop
-synchronizer. The core side performs the access and toggles an acknowledge flag back, with the read data held
+The slave captures each access in its data phase, taking the write data at the first edge of the data phase,
+and toggles a request flag into ``clk`` at the next edge, through a two-flop synchronizer. The core side performs the access and toggles an acknowledge flag back, with the read data held
 stable. The slave holds ``ahb_hreadyout`` low until the acknowledge arrives. An access to a mapped register
 therefore takes a few wait states, and never more than 8. A configuration write reaches the partitions before
 its OKAY response ends the transfer.
@@ -925,13 +926,22 @@ core leaves reset) is performed normally. STATUS.core_ready reads 0 until every 
 Fabric reset alone
 ------------------
 
-While ``hresetn`` is 0 the slave is idle, with ``ahb_hreadyout`` = 1, ``ahb_hresp`` = 0 and ``ahb_hrdata`` =
-0. The cache, its configuration and its counters are untouched. The core side sees no false handshake,
-because the request flag keeps its value through a fabric reset, and the slave compares the flags, so a late
-acknowledge is not taken as the answer to a new access. An access whose data phase was cut short by the
-reset is performed by the core at most once, and its result is discarded. The first access after ``hresetn``
-rises, in its first cycle included, is taken and performed. It may wait a few more cycles (within the limit
-of 8) while an access cut short by the reset completes in the core.
+The slave samples ``hresetn`` once in each cycle, on the falling edge of ``hclk``, and every flop of the slave
+follows that one sample at the next rising edge. From the first rising edge after a falling edge at which
+``hresetn`` is 0, and until it rises, the slave is idle, with ``ahb_hreadyout`` = 1, ``ahb_hresp`` = 0 and
+``ahb_hrdata`` = 0. The master must drive IDLE transfers during the reset, as AHB-Lite requires. The cache, its
+configuration and its counters are untouched. The core side sees no false handshake, because the request flag
+keeps its value through a fabric reset, and the slave compares the flags, so a late acknowledge is not taken as
+the answer to a new access.
+
+An access whose data phase was cut short by the reset is performed by the core at most once, and its result is
+discarded. A write is performed with its own data or not at all, whatever ``ahb_hwdata`` carries once the reset
+has begun, because the slave takes the write data at the first edge of the data phase and raises the request at
+the next edge only if the sample between the two shows the fabric up. The first access after ``hresetn`` rises,
+in its first cycle included, is taken and performed. That holds also when the release comes after the falling
+edge of its cycle, because while the sample shows the reset the slave takes an address phase as it does when
+idle. The access may wait a few more cycles (within the limit of 8) while an access cut short by the reset
+completes in the core.
 
 Both resets
 -----------

@@ -77,9 +77,12 @@ ANDed with that flop output, so it is low from the first edge at which the core 
 registers the synchronized reset once for each partition, and each partition registers its ``rst_n`` once
 more on entry, so a partition enters and leaves reset two cycles after the top.
 
-The fabric reset ``hresetn`` is released in step with ``hclk`` by the AHB rule. It is used directly as a
-synchronous reset and timed as an input on ``hclk``, so that a transfer in the first cycle after reset is
-not lost. What each reset does at the ports is given in ``doc/interface.rst``.
+The fabric reset ``hresetn`` may be asserted at any time and is released in step with ``hclk`` by the AHB
+rule. The slave samples it once in each cycle, on the falling edge of ``hclk``, and every flop of the slave
+follows that one sample, so that an assertion near a clock edge cannot leave the state, the bus outputs and the
+request flag split. While the sample shows the reset the slave steps as it does when idle, so that a transfer in
+the first cycle after reset is not lost even when the release is sampled late. The write data is taken one edge
+before the request flag flips, and the flag flips only if the sample between the two edges shows the fabric up. What each reset does at the ports is given in ``doc/interface.rst``.
 
 Two modes are constrained: ``func`` (both clocks at speed) and ``shift`` (scan shift, both clocks at
 100 MHz, ``scan_en`` = 1, ``test_mode`` = 1). In ``shift`` the reset synchronizer's output is held
@@ -682,7 +685,9 @@ east from the link hub to the east banks' pins, at x 461.4 um. Trunk buffers sta
 from x 152.3 to 446.4 um). The top drives each partition's ``clk`` pin and its own register groups from the trunk
 through taps (link hub, memory hub, south-west and south-east registers, each split into free-running
 registers and clock gates), and each partition builds its own tree. SRAM clock pins are balanced to their
-own partition's flops, not left on a separate macro tree. ``hclk`` has its own small tree in the south-west.
+own partition's flops, not left on a separate macro tree. ``hclk`` has its own small tree in the south-west, behind delay cells that bring its registers to the core
+registers' target at their mean, because in a shift both clocks come from one waveform and chain 7 and the
+register handshake cross between them.
 The trunk is built by ``flow/slice_scripts/clock_trunk.tcl`` before the flow's tree builder, which then makes
 only the leaf levels under each tap.
 
@@ -752,9 +757,9 @@ top run D, on the views of the partitions after their tree stages (placement par
      - 539
      -
    * - ``hclk`` tree (own domain)
-     - 300
+     - 539
      - n/a
-     - 300
+     - 539
      -
 
 Until the seventh pass the trunk was balanced to the partitions' own tree stages (bank 236 ps, scheduler 312 ps,

@@ -40,6 +40,15 @@ set_input_delay {*}[at_mean_arrival hclk] -min 0 $ahb_inputs
 set_output_delay {*}[at_mean_arrival hclk] -max 1100 $ahb_outputs
 set_output_delay {*}[at_mean_arrival hclk] -min 0 $ahb_outputs
 
+# fabric reset sample
+# hresetn reaches only the slave's sampler, which takes it on the falling edge of hclk, 150 ps after its 1.1 ns
+# budget. Give the path until the next falling edge. A release that the sampler sees one cycle late changes nothing,
+# because while the sample shows the reset the slave takes an address phase as it does when idle (the fabric reset
+# test releases hresetn after the falling edge and checks the access in the first cycle after it). The assertion is
+# asynchronous by the AHB-Lite rule, so any sample of it is as good as another.
+set_multicycle_path -setup 2 -from [get_ports hresetn] -fall_to [get_clocks hclk]
+set_multicycle_path -hold 1 -from [get_ports hresetn] -fall_to [get_clocks hclk]
+
 # scan ports, 40% of the core period
 set scan_budget [expr {0.4 * [get_property [get_clocks clk] period]}]
 set_input_delay {*}[at_mean_arrival clk] -max $scan_budget [get_ports scan_in*]

@@ -1166,6 +1166,157 @@ module msc_tb;
       read_line(mixed_line(i), PIN_ANY);
     end
     drain("fabric_reset read-back", 20000);
+    fabric_reset_write_data();
+  endtask
+
+  // Write a register, cut the write with a fabric reset that falls just after edge h<cut_edge> (h0 takes the
+  // address) and holds hresetn low for reset_edges edges, and drive bus_value on ahb_hwdata from the fall on. The
+  // register must then read old_value or new_value. With late_release set, hresetn rises 1.5 ns after the last
+  // edge, behind the falling edge that samples it, and the caller runs the next access.
+  task automatic cut_write(logic [7:0] offset, string name, int cut_edge, int reset_edges, logic [31:0] old_value,
+                           logic [31:0] new_value, logic [31:0] bus_value, bit late_release, output bit kept_old);
+    string label;
+    logic [31:0] value;
+    int write_waits;
+
+    label = $sformatf("%s write of 0x%08h cut after h%0d by a %0d-edge reset", name, new_value, cut_edge,
+                      reset_edges);
+    kept_old = 1'b0;
+
+    // known value
+    reg_write(offset, old_value);
+    write_waits = ahb.last_waits;
+    reg_expect(offset, old_value);
+
+    // data phase up to the cut, with the master in reset from the fall on
+    ahb.address_phase({24'h0, offset}, 1'b1, 3'd2);
+    for (int edge_index = 0; edge_index <= cut_edge; edge_index++) begin
+      if (edge_index > 0) begin
+        @(posedge hclk);
+      end
+      #0.05;
+      if (ahb_hreadyout) begin
+        bench_fail($sformatf("fabric_reset: %s ended its data phase at h%0d, before the reset", label,
+                             edge_index + 1));
+      end
+      #0.05;
+      if (edge_index == 0) begin
+        ahb.drive_idle(cut_edge == 0 ? bus_value : new_value);
+      end
+      if (edge_index == cut_edge) begin
+        hresetn = 1'b0;
+        ahb.hwdata = bus_value;
+      end
+    end
+
+    // check the idle slave after each edge of the reset
+    for (int edge_index = cut_edge + 1; edge_index <= cut_edge + reset_edges; edge_index++) begin
+      @(posedge hclk);
+      #0.05;
+      if (!ahb_hreadyout || ahb_hresp || ahb_hrdata !== '0) begin
+        bench_fail($sformatf("fabric_reset: %s: after h%0d hreadyout %0b, hresp %0b, hrdata 0x%08h, expected 1, 0, 0",
+                             label, edge_index, ahb_hreadyout, ahb_hresp, ahb_hrdata));
+      end
+    end
+
+    // release
+    if (late_release) begin
+      #1.45;
+      hresetn = 1'b1;
+      return;
+    end
+    #0.05;
+    hresetn = 1'b1;
+
+    // old or written value
+    reg_read(offset, value);
+    if (value === bus_value) begin
+      bench_fail($sformatf("fabric_reset: %s reads 0x%08h, the value on ahb_hwdata during the reset", label, value));
+    end
+    if (value !== old_value && value !== new_value) begin
+      bench_fail($sformatf("fabric_reset: %s reads 0x%08h, expected 0x%08h (old) or 0x%08h (written)", label, value,
+                           old_value, new_value));
+    end
+    kept_old = value === old_value;
+    $display("fabric_reset: %s, 0x%08h on hwdata, reads the %s value (uncut write %0d, read-back %0d wait states)",
+             label, bus_value, kept_old ? "old" : "written", write_waits, ahb.last_waits);
+  endtask
+
+  // Cut word writes of DRAM_TIMING and SCHED with the fabric reset while other data is on ahb_hwdata. The values
+  // carry the case number, so that a wrong read names its case. No link traffic runs, because the DRAM timing
+  // values are below the ones that the controller model checks.
+  task automatic fabric_reset_write_data();
+    logic [31:0] sched_value;
+    logic [31:0] timing_value;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] bus_value;
+    bit error;
+    bit kept_old;
+    int old_count[3];
+    int written_count[3];
+    real release_time;
+
+    reg_read(REG_SCHED, sched_value);
+    reg_read(REG_DRAM_TIMING, timing_value);
+    for (int cut_edge = 0; cut_edge < 3; cut_edge++) begin
+      old_count[cut_edge] = 0;
+      written_count[cut_edge] = 0;
+    end
+
+    // every register, cut point and reset length
+    $display("fabric_reset: DRAM_TIMING and SCHED writes cut by the fabric reset, other data on hwdata");
+    for (int register_index = 0; register_index < 2; register_index++) begin
+      for (int cut_edge = 0; cut_edge < 3; cut_edge++) begin
+        for (int reset_edges = 2; reset_edges <= 5; reset_edges++) begin
+          int number;
+          number = 4 * cut_edge + reset_edges - 2;
+          if (register_index == 0) begin
+            old_value = 32'h0010_032F + (32'(number) << 16);
+            new_value = 32'h0010_0720 + (32'(number) << 16);
+            bus_value = 32'h0010_041A + (32'(number) << 16);
+            cut_write(REG_DRAM_TIMING, "DRAM_TIMING", cut_edge, reset_edges, old_value, new_value, bus_value, 1'b0,
+                      kept_old);
+          end else begin
+            old_value = 32'(number % 16);
+            new_value = 32'((number + 5) % 16);
+            bus_value = 32'((number + 10) % 16);
+            cut_write(REG_SCHED, "SCHED", cut_edge, reset_edges, old_value, new_value, bus_value, 1'b0, kept_old);
+          end
+          if (kept_old) begin
+            old_count[cut_edge]++;
+          end else begin
+            written_count[cut_edge]++;
+          end
+        end
+      end
+    end
+    for (int cut_edge = 0; cut_edge < 3; cut_edge++) begin
+      $display("fabric_reset: writes cut after h%0d: %0d kept the old value, %0d took the written one", cut_edge,
+               old_count[cut_edge], written_count[cut_edge]);
+    end
+
+    // Release hresetn after the falling edge that samples it, and write in the first cycle after the release.
+    $display("fabric_reset: hresetn released 1.5 ns after an hclk edge, DRAM_TIMING write in the next cycle");
+    cut_write(REG_DRAM_TIMING, "DRAM_TIMING", 2, 3, 32'h001C_032F, 32'h001C_0720, 32'h001C_041A, 1'b1, kept_old);
+    release_time = $realtime;
+    ahb.transfer({24'h0, REG_DRAM_TIMING}, 1'b1, 32'h001C_0931, 3'd2, 1'b1, value, error);
+    if (ahb.address_time - release_time > 1.25) begin
+      bench_fail($sformatf("fabric_reset: address phase %0.2f ns after the late release, not at the next edge",
+                           ahb.address_time - release_time));
+    end
+    if (error) begin
+      bench_fail("fabric_reset: DRAM_TIMING write in the first cycle after a late release of hresetn answered ERROR");
+    end
+    $display("fabric_reset: write after the late release took %0d wait states", ahb.last_waits);
+    reg_expect(REG_DRAM_TIMING, 32'h001C_0931);
+
+    // restore
+    reg_write(REG_SCHED, sched_value);
+    reg_write(REG_DRAM_TIMING, timing_value);
+    reg_expect(REG_SCHED, sched_value);
+    reg_expect(REG_DRAM_TIMING, timing_value);
   endtask
 
   task automatic core_period(real ns);

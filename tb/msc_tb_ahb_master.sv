@@ -28,6 +28,7 @@ module msc_tb_ahb_master
   longint transfers = 0;
   longint errors = 0;
   int     last_waits = 0;
+  real    address_time = 0.0;
   longint cycle = 0;
   logic   previous_hready = 1'b1;
   logic   previous_hresp = 1'b0;
@@ -44,6 +45,34 @@ module msc_tb_ahb_master
     hwdata = '0;
   end
 
+  function automatic void drive_address(input logic [31:0] address, input bit write, input logic [2:0] size);
+    hsel = select;
+    haddr = address;
+    htrans = trans;
+    hwrite = write;
+    hsize = size;
+    hburst = 3'd0;
+    hprot = 4'b0011;
+  endfunction
+
+  function automatic void drive_idle(input logic [31:0] wdata);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = wdata;
+  endfunction
+
+  // Drive an address phase and return at the edge that takes it. The caller drives the data phase.
+  task automatic address_phase(input logic [31:0] address, input bit write, input logic [2:0] size);
+    @(posedge hclk);
+    #(drive_delay_ns);
+    drive_address(address, write, size);
+    do begin
+      @(posedge hclk);
+    end while (!hready);
+    address_time = $realtime;
+  endtask
+
   // Run one single transfer. Signals change a little after the clock edge, because NBAs in a task act as blocking
   // assignments in Verilator. With start_now set the caller has already made that step after an edge.
   task automatic transfer(input logic [31:0] address, input bit write, input logic [31:0] wdata, input logic [2:0] size,
@@ -55,16 +84,11 @@ module msc_tb_ahb_master
     end
 
     // address phase
-    hsel = select;
-    haddr = address;
-    htrans = trans;
-    hwrite = write;
-    hsize = size;
-    hburst = 3'd0;
-    hprot = 4'b0011;
+    drive_address(address, write, size);
     do begin
       @(posedge hclk);
     end while (!hready);
+    address_time = $realtime;
 
     // data phase
     #(drive_delay_ns);

@@ -123,6 +123,40 @@ foreach entry $gates {
     [llength $registers] [lindex $arrivals 0] [lindex $arrivals end] [mean_arrival $registers] $register_target]
 }
 
+# Bring the fabric clock's registers to the same target
+# In a shift both clocks come from one tester waveform, and chain 7 and the register handshake cross between them,
+# while the flow repairs hold only on the functional constraints, where those paths are false. Left at the 70 ps of
+# its own tree, hclk missed hold into the clk registers by 362.1 ps at SS (fifteenth pass, run K). The delay cells go
+# between the port and the tree's root buffer.
+set_propagated_clock [get_clocks hclk]
+set fabric_net [[$block findBTerm hclk] getNet]
+set fabric_registers {}
+clock_registers $fabric_net fabric_registers
+set fabric_loads {}
+foreach iterm [$fabric_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend fabric_loads $iterm
+  }
+}
+if {[llength $fabric_loads] > 1} {
+  set fabric_root [add_clock_buffer clock_delay_fabric_root BUFx4_ASAP7_75t_SL {*}[centroid $fabric_loads] \
+    $fabric_net $fabric_loads]
+  set fabric_loads [list [$fabric_root findITerm A]]
+}
+update_clock_parasitics
+foreach pass {1 2} {
+  pad_clock_load [lindex $fabric_loads 0] $register_target [list mean_arrival $fabric_registers]
+  detailed_placement
+  update_clock_parasitics
+}
+set arrivals {}
+foreach iterm $fabric_registers {
+  lappend arrivals [clock_arrival $iterm]
+}
+set arrivals [lsort -real $arrivals]
+puts [format "Clock taps: hclk %d registers, %.1f to %.1f ps, mean %.1f (target %.1f)" [llength $fabric_registers] \
+  [lindex $arrivals 0] [lindex $arrivals end] [mean_arrival $fabric_registers] $register_target]
+
 # Hold the delay cells in place
 foreach inst [$block getInsts] {
   if {[string match clock_delay_* [$inst getName]]} {

@@ -31,12 +31,15 @@ module msc_ahb_slave (
   typedef enum logic [2:0] {
     IDLE,
     CAPTURE,
+    LAUNCH,
     WAIT,
     ERROR_FIRST,
     ERROR_SECOND
   } state_t;
 
   state_t state;
+  state_t current;
+  logic   fabric_up;
   logic   core_up;
   logic   ack_sync;
   logic   selected;
@@ -44,10 +47,18 @@ module msc_ahb_slave (
   logic   mapped;
   logic   refused;
   logic   settled;
+  logic   load;
   logic   launch;
-  logic   launched;
   logic [4:0] address_index;
   logic   address_write;
+
+  // Take one sample of hresetn per cycle and let every flop below follow it. An assertion can fall inside the
+  // capture window of any edge, and flops that each sampled it would split between reset and run.
+  msc_sync_falling u_fabric_sync (
+    .clk      (hclk),
+    .async_in (hresetn),
+    .sync_out (fabric_up)
+  );
 
   // synchronize the core reset state and the acknowledge
   msc_sync u_core_up_sync (
@@ -64,9 +75,18 @@ module msc_ahb_slave (
     .sync_out (ack_sync)
   );
 
+  // While the sample shows the reset, the slave steps as it does in IDLE. The master drives IDLE transfers during
+  // the reset, so the slave stays idle, and a release seen one sample late still takes the first access.
+  always_comb begin
+    current = IDLE;
+    if (fabric_up) begin
+      current = state;
+    end
+  end
+
   // decode the address phase
   assign selected = ahb_hsel && ahb_hready && ahb_htrans[1];
-  assign accepting = (state == IDLE) || (state == ERROR_SECOND);
+  assign accepting = (current == IDLE) || (current == ERROR_SECOND);
 
   always_comb begin
     mapped = (ahb_haddr[11:7] == 5'd0) && (ahb_haddr[1:0] == 2'd0);
@@ -85,61 +105,60 @@ module msc_ahb_slave (
 
   // step the transfer
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      state <= IDLE;
-      ahb_hreadyout <= 1'b1;
-      ahb_hresp <= 1'b0;
-      ahb_hrdata <= '0;
-    end else begin
-      case (state)
-        IDLE, ERROR_SECOND: begin
-          if (selected && refused) begin
-            state <= ERROR_FIRST;
-            ahb_hreadyout <= 1'b0;
-            ahb_hresp <= 1'b1;
-            ahb_hrdata <= '0;
-          end else if (selected) begin
-            state <= CAPTURE;
-            ahb_hreadyout <= 1'b0;
-            ahb_hresp <= 1'b0;
-            ahb_hrdata <= '0;
-          end else begin
-            state <= IDLE;
-            ahb_hreadyout <= 1'b1;
-            ahb_hresp <= 1'b0;
-          end
-        end
-        CAPTURE: begin
-          if (!core_up) begin
-            state <= ERROR_FIRST;
-            ahb_hresp <= 1'b1;
-          end else if (settled) begin
-            state <= WAIT;
-          end
-        end
-        WAIT: begin
-          if (!core_up) begin
-            state <= ERROR_FIRST;
-            ahb_hresp <= 1'b1;
-          end else if (settled) begin
-            state <= IDLE;
-            ahb_hreadyout <= 1'b1;
-            if (!request_write) begin
-              ahb_hrdata <= read_data;
-            end
-          end
-        end
-        ERROR_FIRST: begin
-          state <= ERROR_SECOND;
-          ahb_hreadyout <= 1'b1;
-        end
-        default: begin
+    case (current)
+      IDLE, ERROR_SECOND: begin
+        if (selected && refused) begin
+          state <= ERROR_FIRST;
+          ahb_hreadyout <= 1'b0;
+          ahb_hresp <= 1'b1;
+          ahb_hrdata <= '0;
+        end else if (selected) begin
+          state <= CAPTURE;
+          ahb_hreadyout <= 1'b0;
+          ahb_hresp <= 1'b0;
+          ahb_hrdata <= '0;
+        end else begin
           state <= IDLE;
           ahb_hreadyout <= 1'b1;
           ahb_hresp <= 1'b0;
+          if (!fabric_up) begin
+            ahb_hrdata <= '0;
+          end
         end
-      endcase
-    end
+      end
+      CAPTURE: begin
+        if (!core_up) begin
+          state <= ERROR_FIRST;
+          ahb_hresp <= 1'b1;
+        end else if (settled) begin
+          state <= LAUNCH;
+        end
+      end
+      LAUNCH: begin
+        state <= WAIT;
+      end
+      WAIT: begin
+        if (!core_up) begin
+          state <= ERROR_FIRST;
+          ahb_hresp <= 1'b1;
+        end else if (settled) begin
+          state <= IDLE;
+          ahb_hreadyout <= 1'b1;
+          if (!request_write) begin
+            ahb_hrdata <= read_data;
+          end
+        end
+      end
+      ERROR_FIRST: begin
+        state <= ERROR_SECOND;
+        ahb_hreadyout <= 1'b1;
+      end
+      default: begin
+        state <= IDLE;
+        ahb_hreadyout <= 1'b1;
+        ahb_hresp <= 1'b0;
+      end
+    endcase
   end
 
   // hold the address of an accepted transfer until its request is raised
@@ -150,16 +169,15 @@ module msc_ahb_slave (
     end
   end
 
-  // Raise the request once for each accepted transfer. hresetn stays out of this enable,
-  // because its assertion can fall inside the capture window of the edge, and the flag,
-  // the index, the direction and the write data must all take the same decision there.
-  assign launch = core_up && (state == CAPTURE) && settled && !launched;
+  // Load the write data one edge before the request flag flips, and flip it only if the fabric sample taken
+  // between the two edges still shows the fabric up. Data that the bus carried once the reset had begun can then
+  // never go out with a request.
+  assign load = (current == CAPTURE) && core_up && settled;
+  assign launch = (current == LAUNCH);
 
   always_ff @(posedge hclk) begin
-    if (accepting && selected && !refused) begin
-      launched <= 1'b0;
-    end else if (launch) begin
-      launched <= 1'b1;
+    if (load) begin
+      request_wdata <= ahb_hwdata;
     end
   end
 
@@ -167,15 +185,14 @@ module msc_ahb_slave (
     if (launch) begin
       request_index <= address_index;
       request_write <= address_write;
-      request_wdata <= ahb_hwdata;
     end
   end
 
-  // The toggle keeps its value through a reset of either side alone, because the core side
-  // takes the toggle's current value as settled while it is in reset. It is cleared only when
-  // both are in reset, when no request can be raised.
+  // The toggle keeps its value through a reset of either side alone, because the core side takes the toggle's
+  // current value as settled while it is in reset. It is cleared only when both are in reset, when no request can
+  // be raised.
   always_ff @(posedge hclk) begin
-    if (!hresetn && !core_up) begin
+    if (!fabric_up && !core_up) begin
       request_toggle <= 1'b0;
     end else if (launch) begin
       request_toggle <= !request_toggle;
