@@ -532,3 +532,12 @@ overflowed tiles where no global route was run.
      - 62
      - 41
      - 7,861 hold cells (8.16%); detailed route six rounds, 2 h 31 min on 8 threads, 26.3 GB; 2 shorts in lvs; shift-mode hold between ``hclk`` and ``clk`` missed; drc passes; SIGNOFF FAIL only on drc's pending row (removed), 21 checks pass
+   * - `top L <msc_sixteenth_pass.rst>`_
+     - ``msc_slice`` from synthesis, caac637 (the AHB slave's fabric reset mended, ``hclk`` padded), delivered views, 12 threads
+     - global route; detailed route started, not finished within the pass
+     - -76.7
+     - n.a.
+     - +1.6 (functional, after its repair)
+     - 90
+     - n.a.
+     - 7,989 hold cells (8.24%) after the global route; shift-mode crossings between the clocks +24.9 / -10.4 ps at SS, -52.5 ps at ``scan_out[7]`` at FF (placement parasitics); setup misses only at the three reset-gated controller outputs

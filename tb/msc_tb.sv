@@ -1075,7 +1075,8 @@ module msc_tb;
     mixed_traffic(1500, 48, 2);
     cycles(300);
 
-    // Reset the fabric side while a register read waits for its acknowledge.
+    // Reset the fabric side just after the first edge of a register read's data phase, which stops the read
+    // before its request is raised.
     accepted_before = driver.accepted;
     forked_done = 1'b0;
     fork
@@ -1135,10 +1136,10 @@ module msc_tb;
     end
     reg_expect(REG_CTRL, 32'h0);
 
-    // Reset the fabric side for one cycle just after a write raised its request, and write again in the first
-    // cycle after it. The new write may wait until the cut one is acknowledged, and its value is the one that
-    // stays. The clocks drift against each other, so the trials meet the acknowledge at different points.
-    $display("fabric_reset: one-cycle fabric reset behind a raised request");
+    // Reset the fabric side for one cycle just after the first edge of a write's data phase, which stops the
+    // write before its request is raised, and write again in the first cycle after the release. The new write's
+    // value is the one that stays. The trials start at different phases of the core clock.
+    $display("fabric_reset: one-cycle fabric reset before a write raises its request");
     for (int trial = 0; trial < 6; trial++) begin
       fork
         reg_access(REG_SCHED, 1'b1, 32'h9, 3'd2, forked_value, forked_error);
@@ -1176,6 +1177,7 @@ module msc_tb;
   task automatic cut_write(logic [7:0] offset, string name, int cut_edge, int reset_edges, logic [31:0] old_value,
                            logic [31:0] new_value, logic [31:0] bus_value, bit late_release, output bit kept_old);
     string label;
+    string outcome;
     logic [31:0] value;
     int write_waits;
 
@@ -1232,14 +1234,20 @@ module msc_tb;
     reg_read(offset, value);
     if (value === bus_value) begin
       bench_fail($sformatf("fabric_reset: %s reads 0x%08h, the value on ahb_hwdata during the reset", label, value));
+      return;
     end
     if (value !== old_value && value !== new_value) begin
       bench_fail($sformatf("fabric_reset: %s reads 0x%08h, expected 0x%08h (old) or 0x%08h (written)", label, value,
                            old_value, new_value));
+      return;
     end
     kept_old = value === old_value;
+    outcome = "written";
+    if (kept_old) begin
+      outcome = "old";
+    end
     $display("fabric_reset: %s, 0x%08h on hwdata, reads the %s value (uncut write %0d, read-back %0d wait states)",
-             label, bus_value, kept_old ? "old" : "written", write_waits, ahb.last_waits);
+             label, bus_value, outcome, write_waits, ahb.last_waits);
   endtask
 
   // Cut word writes of DRAM_TIMING and SCHED with the fabric reset while other data is on ahb_hwdata. The values
@@ -1297,9 +1305,10 @@ module msc_tb;
                old_count[cut_edge], written_count[cut_edge]);
     end
 
-    // Release hresetn after the falling edge that samples it, and write in the first cycle after the release.
-    $display("fabric_reset: hresetn released 1.5 ns after an hclk edge, DRAM_TIMING write in the next cycle");
-    cut_write(REG_DRAM_TIMING, "DRAM_TIMING", 2, 3, 32'h001C_032F, 32'h001C_0720, 32'h001C_041A, 1'b1, kept_old);
+    // Release hresetn after the falling edge that samples it, and write in the first cycle after the release. The
+    // reset spans a single rising edge, close behind the cut write's request.
+    $display("fabric_reset: 1-edge reset released 1.5 ns after an hclk edge, DRAM_TIMING write in the next cycle");
+    cut_write(REG_DRAM_TIMING, "DRAM_TIMING", 2, 1, 32'h001C_032F, 32'h001C_0720, 32'h001C_041A, 1'b1, kept_old);
     release_time = $realtime;
     ahb.transfer({24'h0, REG_DRAM_TIMING}, 1'b1, 32'h001C_0931, 3'd2, 1'b1, value, error);
     if (ahb.address_time - release_time > 1.25) begin
@@ -1329,11 +1338,11 @@ module msc_tb;
   logic [7:0] cut_offset;
   real        core_edge;
 
-  // A register read A raises its request, hresetn is sampled 0 at the next hclk edge, and a write B of CTRL has its
-  // address phase in the first cycle after the release. A may be performed once as itself or not at all, and B
-  // as written. Link writes to fresh lines run meanwhile, so that a parity_flip bit set in CTRL at any time, even
-  // for a few cycles, leaves a tag with flipped parity that the read-back answers with status 2.
-  task automatic test_fabric_reset_handshake();
+  // A one-cycle fabric reset cuts a register read A just after edge data_edges of its data phase, and a write B of
+  // CTRL has its address phase in the first cycle after the release. A must be performed at most once and as
+  // itself, and B as written. Link writes to fresh lines run meanwhile, so that a parity_flip bit set in CTRL at
+  // any time, even for a few cycles, leaves a tag with flipped parity that the read-back answers with status 2.
+  task automatic test_fabric_reset_cut_read(int data_edges, int tag_start, string name);
     logic [7:0] first_offsets[4] = '{REG_READ_HITS, REG_DRAM_TIMING, REG_ID, REG_WRITEBACKS};
     logic [31:0] sched_value;
     logic [31:0] timing_value;
@@ -1346,7 +1355,12 @@ module msc_tb;
     real slow_ns;
     real request_edge;
     real third_edge;
+    string cut_point;
 
+    cut_point = "";
+    if (data_edges > 1) begin
+      cut_point = " after its request";
+    end
     reg_write(REG_CTRL, 32'h0);
     reg_read(REG_SCHED, sched_value);
     reg_read(REG_DRAM_TIMING, timing_value);
@@ -1363,7 +1377,7 @@ module msc_tb;
 
       first = first_offsets[trial % 4];
       ctrl_value = 32'(trial % 2);
-      tag_base = 22'h3C00 + 2 * trial;
+      tag_base = tag_start + 2 * trial;
 
       // write two fresh lines into every set of every bank
       accepted_start = driver.accepted;
@@ -1374,23 +1388,26 @@ module msc_tb;
         @(posedge clk);
       end
 
-      // The core takes a request at the third clk edge after the first synchronizer flop samples it. With the core
-      // clock at 2.2 ns that edge falls after B's address phase, two hclk periods after A's request, in most of the
-      // trials, as it does at full speed when the request flag is late on its wire. The limit of 8 wait states
-      // holds only at the specified clocks.
+      // The core takes a request at the third clk edge after the first synchronizer flop samples it. The trials
+      // count from the last data-phase edge before the reset. With the core clock at 2.2 ns that edge falls after
+      // B's address phase in most of the trials. The limit of 8 wait states holds only at the specified clocks.
       core_period(slow_ns);
       ahb.wait_limit = 16;
 
       // A read's data phase leaves the write-data bus to the master, so put parity_flip bits on it.
       ahb.hwdata = 32'h0000_00F0;
-      $display("[%0.3f ns] fabric_reset_handshake: trial %0d, read of 0x%02h cut by a one-cycle fabric reset, then CTRL = 0x%08h",
-               $realtime, trial, first, ctrl_value);
+      $display("[%0.3f ns] %s: trial %0d, read of 0x%02h cut%s by a one-cycle fabric reset, then CTRL = 0x%08h",
+               $realtime, name, trial, first, cut_point, ctrl_value);
       cut_offset = first;
       fork
         reg_access(cut_offset, 1'b0, '0, 3'd2, forked_value, forked_error);
       join_none
       wait_address_phase();
-      @(posedge hclk);
+
+      // A reset after the first edge is sampled before the edge that would raise A's request, so A is dropped.
+      // After the second edge the request is raised, so the core can still have A to perform when B's address
+      // phase is taken.
+      repeat (data_edges) @(posedge hclk);
       request_edge = $realtime;
       fork
         begin
@@ -1404,11 +1421,11 @@ module msc_tb;
       #0.1;
       hresetn = 1'b1;
       third_edge = core_edge - request_edge + 2.0 * slow_ns;
-      $display("fabric_reset_handshake: trial %0d, the third clk edge falls %0.2f ns after A's request, %s B's address phase",
-               trial, third_edge, third_edge > 5.0 ? "after" : "before");
+      $display("%s: trial %0d, the third clk edge falls %0.2f ns after A's request, %s B's address phase",
+               name, trial, third_edge, third_edge > 5.0 ? "after" : "before");
       ahb.transfer({24'h0, REG_CTRL}, 1'b1, ctrl_value, 3'd2, 1'b1, value, error);
       if (error) begin
-        bench_fail("fabric_reset_handshake: CTRL write in the first cycle after hresetn rose answered ERROR");
+        bench_fail($sformatf("%s: CTRL write in the first cycle after hresetn rose answered ERROR", name));
       end
       if (ahb.last_waits > most_waits) begin
         most_waits = ahb.last_waits;
@@ -1427,21 +1444,21 @@ module msc_tb;
       reg_expect(REG_ID, ID_VALUE);
 
       // read the newer line of every set back
-      drain("fabric_reset_handshake writes", 20000);
+      drain({name, " writes"}, 20000);
       for (int i = 256; i < 512; i++) begin
         read_line(make_line(tag_base + 1, (i / 4) % 64, i % 4), PIN_ANY);
       end
-      drain("fabric_reset_handshake read-back", 20000);
+      drain({name, " read-back"}, 20000);
       reg_read(REG_PARITY_ERRORS, value);
       if (value != parity_start) begin
-        bench_fail($sformatf("fabric_reset_handshake: trial %0d: PARITY_ERRORS rose by %0d", trial,
-                             value - parity_start));
+        bench_fail($sformatf("%s: trial %0d: PARITY_ERRORS rose by %0d", name, trial, value - parity_start));
       end
     end
-    $display("fabric_reset_handshake: %0d of 8 trials with the third clk edge after B's address phase, CTRL writes took up to %0d wait states",
-             late_trials, most_waits);
+    $display("%s: %0d of 8 trials with the third clk edge after B's address phase, CTRL writes took up to %0d wait states",
+             name, late_trials, most_waits);
     if (late_trials == 0) begin
-      bench_fail("fabric_reset_handshake: no trial put the core's third clk edge after B's address phase, so the case was not exercised");
+      bench_fail($sformatf("%s: no trial put the core's third clk edge after B's address phase, so the case was not exercised",
+                           name));
     end
   endtask
 
@@ -3034,9 +3051,10 @@ module msc_tb;
       "core_reset": test_core_reset();
       "fabric_reset": begin
         test_fabric_reset();
-        test_fabric_reset_handshake();
+        test_fabric_reset_cut_read(1, 22'h3C00, "fabric_reset_handshake");
+        test_fabric_reset_cut_read(2, 22'h3C20, "fabric_reset_raised");
       end
-      "fabric_reset_handshake": test_fabric_reset_handshake();
+      "fabric_reset_handshake": test_fabric_reset_cut_read(1, 22'h3C00, "fabric_reset_handshake");
       "registers": test_registers();
       "ordering": test_ordering();
       "starvation": begin
