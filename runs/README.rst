@@ -534,7 +534,7 @@ overflowed tiles where no global route was run.
      - 7,861 hold cells (8.16%); detailed route six rounds, 2 h 31 min on 8 threads, 26.3 GB; 2 shorts in lvs; shift-mode hold between ``hclk`` and ``clk`` missed; drc passes; SIGNOFF FAIL only on drc's pending row (removed), 21 checks pass
    * - `top L <msc_sixteenth_pass.rst>`_
      - ``msc_slice`` from synthesis, caac637 (the AHB slave's fabric reset mended, ``hclk`` padded), delivered views, 12 threads
-     - global route; detailed route started, not finished within the pass
+     - global route; detailed route stopped in its second round (first round 24,253 markers)
      - -76.7
      - n.a.
      - +1.6 (functional, after its repair)

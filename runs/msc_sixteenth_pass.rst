@@ -120,7 +120,8 @@ after the partitions' tree stages up to its global route).
        a scan input of the memory hub)
      - 62 overflow; setup -90.2 ps at the same three outputs
    * - detailed route
-     - started on 12 threads at the end of the global route; not finished within the pass (below)
+     - first round 24,253 markers in 47 min on 12 threads (26.6 GB); stopped in its second round by the end of the
+       pass
      - six rounds, 2 h 31 min on 8 threads, 41 markers
 
 After the global route the database holds 7,989 hold cells, 780.2 um2 or 8.24% of 9,467.8 um2 of cells (limit under
@@ -134,9 +135,13 @@ response data into the controller port and the memory hub's fill data. Run L's t
 partition views, where run K's read the partitions' tree-stage views, and run K's whole run, timed on the delivered
 views, missed hold on the same paths by up to 35.4 ps at FF.
 
-Run L's detailed route started on 12 threads when its global route ended, and had reached DRT_STATUS when the pass
+Run L's detailed route started on 12 threads when its global route ended. Its first round left 24,253 markers in
+47 min at a peak of 26.6 GB (run K: 23,632 in 59 min on 8 threads), and its second round was running when the pass
 ended; the stop ends it, and a later ``make slice-final`` with the same files starts it again from the saved global
-route.
+route::
+
+    [INFO DRT-0199]   Number of violations = 24253.
+    [INFO DRT-0267] cpu time = 08:26:57, elapsed time = 00:47:18, memory = 21857.86 (MB), peak = 26580.63 (MB)
 
 Not done in this pass
 ---------------------

@@ -15,7 +15,7 @@ review of the plan in [doc/design_review.rst](doc/design_review.rst), and the re
 
 ## Status
 
-The design is **not signed off**. The sixteenth pass ([runs/msc_sixteenth_pass.rst](runs/msc_sixteenth_pass.rst)) mended the AHB slave's handling of the fabric reset (caac637): a write cut by `hresetn` was performed with the data that `ahb_hwdata` carried during the reset, and the state and bus outputs each took `hresetn` as a reset of their own. The slave now samples `hresetn` once a cycle on the falling edge of `hclk` and every flop of it follows that sample; the bench's `fabric_reset` test cuts writes with other data on the bus and fails on the slave before the mend. The flow now pads the `hclk` tree to the core registers' target, for the shift mode's hold between the clocks (-362.1 ps in run K; about +25 ps at SS and -58 ps at FF at run L's tree stage, placement parasitics). Top run L, with both changes, was in its detailed route when the pass ended: it has no final stage or whole run yet, so **the mended slave's layout is not signed off**, and every top figure below is run K's, made with the slave before the mend (files of 0f387f4). The fifteenth pass ([runs/msc_fifteenth_pass.rst](runs/msc_fifteenth_pass.rst)) routed top run K (the fourteenth pass's mended RTL, constraints and legalizer bound; 41 markers left after six rounds) and ran its final stage and whole sign-off run on the delivered partition views: SIGNOFF FAIL only on the drc check's pending row, whose items now pass (removed), so 21 checks pass and every other check is open on a pending row. Setup is met at every corner and mode (+25.7 ps at SS), the three reset-gated controller outputs among them; hold misses in the functional mode by up to 35.4 ps at FF (the scheduler's fill data into the memory hub), and the shift mode's hold check between `hclk` and `clk`, run on a routed top for the first time, misses by 362.1 ps at SS (64 endpoints) and at `scan_out[7]` by 332.0 ps, because the `hclk` tree is about 470 ps shorter than the top's `clk` taps and the flow repairs hold on the functional constraints alone. That miss is listed, not mended. The scheduler's ECO stage was started again and stopped for memory in its detailed route, so its views by `make` are still not written. The bank's worst setup path (-280.5 ps) was traced to 84 um of wire between the response queue's select and its output registers, driven by one BUFx3. The fourteenth pass ([runs/msc_fourteenth_pass.rst](runs/msc_fourteenth_pass.rst))
+The design is **not signed off**. The sixteenth pass ([runs/msc_sixteenth_pass.rst](runs/msc_sixteenth_pass.rst)) mended the AHB slave's handling of the fabric reset (caac637): a write cut by `hresetn` was performed with the data that `ahb_hwdata` carried during the reset, and the state and bus outputs each took `hresetn` as a reset of their own. The slave now samples `hresetn` once a cycle on the falling edge of `hclk` and every flop of it follows that sample; the bench's `fabric_reset` test cuts writes with other data on the bus and fails on the slave before the mend. The flow now pads the `hclk` tree to the core registers' target, for the shift mode's hold between the clocks (-362.1 ps in run K; about +25 ps at SS and -58 ps at FF at run L's tree stage, placement parasitics). Top run L, with both changes, reached its detailed route (global route 90 overflow, setup missed only at the three reset-gated controller outputs, hold cells 8.24%; 24,253 markers after the first round) and was stopped in its second round by the end of the pass: it has no final stage or whole run yet, so **the mended slave's layout is not signed off**, and every top figure below is run K's, made with the slave before the mend (files of 0f387f4). The fifteenth pass ([runs/msc_fifteenth_pass.rst](runs/msc_fifteenth_pass.rst)) routed top run K (the fourteenth pass's mended RTL, constraints and legalizer bound; 41 markers left after six rounds) and ran its final stage and whole sign-off run on the delivered partition views: SIGNOFF FAIL only on the drc check's pending row, whose items now pass (removed), so 21 checks pass and every other check is open on a pending row. Setup is met at every corner and mode (+25.7 ps at SS), the three reset-gated controller outputs among them; hold misses in the functional mode by up to 35.4 ps at FF (the scheduler's fill data into the memory hub), and the shift mode's hold check between `hclk` and `clk`, run on a routed top for the first time, misses by 362.1 ps at SS (64 endpoints) and at `scan_out[7]` by 332.0 ps, because the `hclk` tree is about 470 ps shorter than the top's `clk` taps and the flow repairs hold on the functional constraints alone. That miss is listed, not mended. The scheduler's ECO stage was started again and stopped for memory in its detailed route, so its views by `make` are still not written. The bank's worst setup path (-280.5 ps) was traced to 84 um of wire between the response queue's select and its output registers, driven by one BUFx3. The fourteenth pass ([runs/msc_fourteenth_pass.rst](runs/msc_fourteenth_pass.rst))
 mended three RTL bugs (a request-credit count that wrapped at 64, fill requests held without bound behind writebacks of
 their bank, and the register handshake across a fabric reset), each with a bench test that fails on the RTL before the
 mend; kept the hold check between `clk` and `hclk` in the shift mode; and gave the top's legalizer its 108 um bound in
