@@ -86,9 +86,13 @@ named by its plusargs, as listed in the bench entry of ``designs/msc_slice.json`
      - A register access during a core reset waited for the whole reset and then wrote into freshly reset
        registers.
      - serious
-     - The slave sees a synchronized copy of the core reset and answers ERROR at once, without a handshake.
+     - The slave sees, through a synchronizer, whether the register file is open and answers ERROR at once,
+       without a handshake, while it is not. The register file follows the request flag until 24 ``clk``
+       cycles after its reset, so that an access raised before the slave sees the reset is dropped.
      - ``+test=registers``: access in flight when the core reset begins, accesses during it and in the first
-       cycle after it. ``+test=core_reset``: accesses during the reset (both pass)
+       cycle after it. ``+test=core_reset``: accesses during the reset, writes met by a reset of 4 ``clk``
+       cycles falling up to 3 ns before the address phase or in the first data-phase cycle, and a fabric reset
+       just after a core reset with the request flag at 1 (all pass)
    * - R7
      - A release synchronizer on ``hresetn`` held the slave in reset two cycles too long, so a write in the
        first cycle was answered OKAY and not performed.

@@ -722,11 +722,30 @@ over each time a younger entry, to any DRAM bank, is issued.
 Register handshake
 ------------------
 
-The slave captures each access in its data phase, taking the write data at the first edge of the data phase,
-and toggles a request flag into ``clk`` at the next edge, through a two-flop synchronizer. The core side performs the access and toggles an acknowledge flag back, with the read data held
-stable. The slave holds ``ahb_hreadyout`` low until the acknowledge arrives. An access to a mapped register
-therefore takes a few wait states, and never more than 8. A configuration write reaches the partitions before
-its OKAY response ends the transfer.
+The slave takes an access's address phase at ``hclk`` edge A and then uses these edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Edge
+     - Action
+   * - load, A + 1 or later
+     - the first edge after A at which the previous request has been acknowledged. The slave takes the write
+       data here. This is A + 1, the first edge of the data phase, unless an earlier access is still open in
+       the core (for example one cut short by a fabric reset).
+   * - launch, load + 1
+     - the slave toggles the request flag into ``clk`` through a two-flop synchronizer, with the index and
+       direction, if the fabric sample between load and launch shows the fabric up and the slave still sees
+       the core side open
+   * - end
+     - the first edge at which the slave sees the acknowledge flag equal to the request flag (OKAY, with the
+       read data), or sees the core in reset (ERROR)
+
+The core side performs the access and toggles an acknowledge flag back, with the read data held stable. The
+slave holds ``ahb_hreadyout`` low until the end edge. An access to a mapped register therefore takes a few wait
+states, and never more than 8. A configuration write reaches the partitions before its OKAY response ends the
+transfer.
 
 AHB-Lite responses
 ------------------
@@ -910,9 +929,12 @@ reset first reads 0 in the top's logic. R is the second or third rising ``clk`` 
 * The controller is reset with the slice. Neither side keeps credits or outstanding ids.
 * Configuration registers return to their reset values and counters to 0.
 * The fabric side keeps running. Any access that the slave takes while it sees the core in reset gets an
-  ERROR response without a handshake. While the core is in reset its acknowledge flag follows the request
-  flag, so an access already waiting for its acknowledge when the core reset begins is dropped. It ends
-  with OKAY or ERROR, order free, and has no effect that outlasts the reset.
+  ERROR response without a handshake. The register file's acknowledge flag follows the request flag from R
+  until 24 ``clk`` cycles after the top leaves reset, and only then does the register file show the slave
+  that it takes requests again. An access already waiting for its acknowledge when the core reset begins, or
+  taken by the slave after ``rst_n`` has fallen but before the slave sees the core in reset, is therefore
+  dropped, whatever the low time of ``rst_n``. It ends with OKAY or ERROR, order free, and has no effect that
+  outlasts the reset.
 
 After ``rst_n`` rises, the top leaves reset two or three edges later, and the partitions two edges after
 the top. ``mc_slice_ready`` rises within 10 ``clk`` cycles of ``rst_n`` rising. Each bank walks its 64 sets
@@ -921,7 +943,8 @@ and then raises ``ready`` and grants its credits. ``lk_req_ready`` rises within 
 ``mc_ctrl_ready``. A request transferred in the first cycle in which ``lk_req_ready`` is 1 is performed
 normally. Since every tag is invalid, a read misses and is answered once the controller port is up. The
 first register access that the slave takes after it sees the core out of reset (two ``hclk`` edges after the
-core leaves reset) is performed normally. STATUS.core_ready reads 0 until every tag walk has finished.
+register file opens, 24 ``clk`` cycles after the top leaves reset) is performed normally. STATUS.core_ready
+reads 0 until every tag walk has finished.
 
 Fabric reset alone
 ------------------
@@ -936,8 +959,8 @@ the answer to a new access.
 
 An access whose data phase was cut short by the reset is performed by the core at most once, and its result is
 discarded. A write is performed with its own data or not at all, whatever ``ahb_hwdata`` carries once the reset
-has begun, because the slave takes the write data at the first edge of the data phase and raises the request at
-the next edge only if the sample between the two shows the fabric up. The first access after ``hresetn`` rises,
+has begun, because the slave raises the request one edge after it takes the write data, and only if the sample
+between the two edges shows the fabric up. The first access after ``hresetn`` rises,
 in its first cycle included, is taken and performed. That holds also when the release comes after the falling
 edge of its cycle, because while the sample shows the reset the slave takes an address phase as it does when
 idle. The access may wait a few more cycles (within the limit of 8) while an access cut short by the reset
@@ -949,5 +972,7 @@ Both resets
 At power-up both resets must be asserted together, with both clocks running, and may be released in either
 order. ``rst_n`` must then stay low for at least 16 ``clk`` cycles, so that the register handshake settles
 on both sides. Alone it needs at least 4, as the port table says. The request flag of the handshake keeps
-its value through either reset alone. Scan shift (``test_mode`` = 1) holds the core logic out of reset and
-is not a functional state.
+its value through either reset alone. The slave clears it only while it sees ``hresetn`` low and the register
+file allows it, which ends 8 ``clk`` cycles after the top leaves reset, 16 cycles before the register file stops
+following the flag, so that a cleared flag never reaches the register file as a new request. Scan shift
+(``test_mode`` = 1) holds the core logic out of reset and is not a functional state.

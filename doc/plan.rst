@@ -901,8 +901,8 @@ for the reason given.
      - Treatment and reason
    * - ``rst_n`` pin to the first synchronizer flop
      - not timed, because the pin is asynchronous and the two-flop synchronizer resolves it
-   * - synchronized core reset into the ``hclk`` synchronizer
-     - not timed, because it crosses into an asynchronous clock through two flops
+   * - register file's open and clear-window flags into the slave's ``hclk`` synchronizers
+     - not timed, because each crosses into an asynchronous clock through two flops
    * - request and acknowledge toggles of the register handshake
      - not timed, because each crosses through a two-flop synchronizer
    * - register address, write data and read data across the handshake

@@ -136,11 +136,11 @@ scheme = "qualified"
 from = ["u_reg_file.read_data"]
 reason = "the core side holds the read data from its acknowledge until the next request; the slave takes it only on the synchronized acknowledge flag"
 
-# the core's reset state seen by the slave (specification, "Core reset alone")
+# the core side's reset state seen by the slave (specification, "Core reset alone")
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset.u_reset_sync.stage2"]
-reason = "the synchronized core reset crosses into hclk through the slave's two-flop synchronizer, so that an access during a core reset gets ERROR"
+from = ["u_reg_file.requests_open", "u_reg_file.flag_clear_open"]
+reason = "the register file's open and clear-window flags cross into hclk each through a two-flop synchronizer of the slave, so that an access during a core reset and its settling gets ERROR and the request flag is cleared only while the register file follows it"
 
 # constant output of the scheduler
 [[crossing]]

@@ -1062,6 +1062,408 @@ module msc_tb;
       end
     end
     drain("core_reset waiting requests", 20000);
+    core_reset_cut_writes();
+    core_reset_then_fabric_reset();
+  endtask
+
+  // inputs and results of the forked reset pulse, and the last clk edge
+  logic [7:0]  reset_write_offset;
+  logic [31:0] reset_write_value;
+  real         reset_fall_delay;
+  real         reset_fall_time;
+  real         reset_fall_phase;
+  real         clk_edge_time = 0.0;
+
+  always @(posedge clk) begin
+    clk_edge_time = $realtime;
+  end
+
+  // Write SCHED or DRAM_TIMING while rst_n falls for exactly 4 clk periods, either in the first hclk cycle of the
+  // write's data phase or in the 3 ns before its address phase is taken at h0. The write may end with OKAY or ERROR,
+  // but once the slave takes accesses again the register must read its reset value.
+  task automatic core_reset_cut_writes();
+    logic [31:0] value;
+    logic [31:0] reset_value;
+    bit error;
+    string name;
+    string response;
+    string side;
+    string failures;
+    real offset;
+    real target_phase;
+    real best_distance;
+    real start_time;
+    real sweep_start;
+    int best_edge;
+    int trials;
+    int write_waits;
+    int refused;
+    int most_refused;
+    int window;
+    int error_count[2];
+    int okay_count[2];
+    int failed_count[2];
+    int trial_count[2];
+
+    if (!driver.idle()) begin
+      bench_fail("core_reset: link traffic outstanding before the cut register writes");
+    end
+    $display("[%0.3f ns] core_reset: register writes met by a core reset of 4 clk periods", $realtime);
+    sweep_start = $realtime;
+    trials = 70;
+    failures = "";
+    most_refused = 0;
+    for (int i = 0; i < 2; i++) begin
+      error_count[i] = 0;
+      okay_count[i] = 0;
+      failed_count[i] = 0;
+      trial_count[i] = 0;
+    end
+
+    for (int trial = 0; trial < trials; trial++) begin
+      // Place the fall every 25 ps up to 0.6 ns after h0, every 125 ps from 0.7 to 2.45 ns after it, and every
+      // 100 ps up to 3 ns before it.
+      if (trial < 25) begin
+        offset = 0.025 * trial;
+      end else if (trial < 40) begin
+        offset = 0.7 + 0.125 * (trial - 25);
+      end else begin
+        offset = -0.1 * (trial - 39);
+      end
+
+      // alternate the registers
+      if (trial % 2 == 0) begin
+        name = "SCHED";
+        reset_write_offset = REG_SCHED;
+        reset_write_value = 32'h0000_000A;
+        reset_value = SCHED_RESET;
+      end else begin
+        name = "DRAM_TIMING";
+        reset_write_offset = REG_DRAM_TIMING;
+        reset_write_value = 32'h001D_061E;
+        reset_value = DRAM_TIMING_RESET;
+      end
+
+      // Four hclk edges in a row meet the core clock at four phases about a quarter period apart. Start from the
+      // one that puts the fall nearest a target phase, so that the phases spread over the core period whatever
+      // the length of the trials before. Keep the fall and the rise 5 ps off the clk edges, where the order of
+      // events in the simulator would decide what the reset synchronizer samples.
+      @(posedge hclk);
+      target_phase = period_ns * (0.618 * trial - $floor(0.618 * trial));
+      best_edge = 0;
+      best_distance = period_ns;
+      for (int k = 0; k < 4; k++) begin
+        real phase;
+        real distance;
+        phase = $realtime + 2.5 * k + 5.0 + offset - clk_edge_time;
+        phase = phase - period_ns * $floor(phase / period_ns);
+        distance = phase - target_phase;
+        distance = distance - period_ns * $floor(distance / period_ns + 0.5);
+        if (distance < 0.0) begin
+          distance = -distance;
+        end
+        if (phase > 0.005 && phase < period_ns - 0.005 && distance < best_distance) begin
+          best_distance = distance;
+          best_edge = k;
+        end
+      end
+      repeat (best_edge) @(posedge hclk);
+
+      // The slave is idle, so the address phase driven after the next edge is taken at the edge after it (h0).
+      // The cut write may end with ERROR after any number of wait states.
+      start_time = $realtime;
+      reset_fall_delay = 5.0 + offset;
+      ahb.exact_error = 1'b0;
+      fork
+        begin
+          #(reset_fall_delay);
+          model.check_stable = 1'b0;
+          rst_n = 1'b0;
+          reset_fall_time = $realtime;
+          reset_fall_phase = $realtime - clk_edge_time;
+          #(4.0 * period_ns);
+          rst_n = 1'b1;
+          driver.void_all();
+          model.void_all();
+          model.load_memory(controller.dram);
+          model.check_stable = 1'b1;
+        end
+        ahb.transfer({24'h0, reset_write_offset}, 1'b1, reset_write_value, 3'd2, 1'b0, forked_value, forked_error);
+      join
+      ahb.exact_error = 1'b1;
+      write_waits = ahb.last_waits;
+      if (ahb.address_time - start_time > 5.001 || ahb.address_time - start_time < 4.999) begin
+        bench_fail($sformatf("core_reset: cut %s write took its address phase %0.3f ns after the start, not 5 ns",
+                             name, ahb.address_time - start_time));
+      end
+      offset = reset_fall_time - ahb.address_time;
+
+      // count the response
+      window = offset < 0.0 ? 1 : 0;
+      side = offset < 0.0 ? "before" : "after";
+      trial_count[window]++;
+      if (forked_error) begin
+        response = "ERROR";
+        error_count[window]++;
+      end else begin
+        response = "OKAY";
+        okay_count[window]++;
+      end
+
+      // Read the register back. ERROR answers are allowed while the slave still sees the core in reset.
+      refused = 0;
+      forever begin
+        reg_access(reset_write_offset, 1'b0, '0, 3'd2, value, error);
+        if (!error) begin
+          break;
+        end
+        refused++;
+        if (refused > 32) begin
+          bench_fail($sformatf("core_reset: %s read refused %0d times after rst_n fell %0.3f ns from h0", name,
+                               refused, offset));
+        end
+      end
+      if (refused > most_refused) begin
+        most_refused = refused;
+      end
+
+      // check the reset value
+      $display("[%0.3f ns] core_reset: trial %0d, %s write, rst_n falls %0.3f ns %s h0 and %0.3f ns after a clk edge",
+               $realtime, trial, name, offset < 0.0 ? -offset : offset, side, reset_fall_phase);
+      $display("core_reset: trial %0d, write %s after %0d wait states, reads 0x%08h after %0d refused reads", trial,
+               response, write_waits, value, refused);
+      if (value !== reset_value) begin
+        failed_count[window]++;
+        failures = {failures, $sformatf(" %0.3f (%s 0x%08h, %s)", offset, name, value, response)};
+        $display("core_reset: trial %0d, %s reads 0x%08h, not its reset value 0x%08h", trial, name, value,
+                 reset_value);
+      end
+    end
+
+    // summary
+    $display("core_reset: %0d writes with rst_n falling after h0: %0d ERROR, %0d OKAY, %0d off the reset value",
+             trial_count[0], error_count[0], okay_count[0], failed_count[0]);
+    $display("core_reset: %0d writes with rst_n falling before h0: %0d ERROR, %0d OKAY, %0d off the reset value",
+             trial_count[1], error_count[1], okay_count[1], failed_count[1]);
+    $display("core_reset: up to %0d refused reads after a reset, %0.1f ns for %0d trials", most_refused,
+             $realtime - sweep_start, trials);
+    if (failed_count[0] + failed_count[1] > 0) begin
+      bench_fail({$sformatf("core_reset: %0d of %0d registers written as a core reset began were off their reset",
+                            failed_count[0] + failed_count[1], trials),
+                  " value after it, rst_n falling at (ns from h0, negative before it):", failures});
+    end
+    wait_core_ready(2000);
+  endtask
+
+  // last rising edge of hclk
+  real hclk_edge_time = 0.0;
+
+  always @(posedge hclk) begin
+    hclk_edge_time = $realtime;
+  end
+
+  function automatic bit near_edge(real since, real period, real high, real margin);
+    real phase;
+    phase = since - period * $floor(since / period);
+    return phase < margin || period - phase < margin || (phase > high - margin && phase < high + margin);
+  endfunction
+
+  // Move a planned time later until it lies at least margin from every edge of clk and of hclk (2.5 ns).
+  function automatic real clear_of_edges(real planned, real margin);
+    real moved;
+    moved = planned;
+    for (int step = 0; step < 100; step++) begin
+      if (!near_edge(moved - clk_edge_time, clk_high_ns + clk_low_ns, clk_high_ns, margin) &&
+          !near_edge(moved - hclk_edge_time, 2.5, 1.25, margin)) begin
+        break;
+      end
+      moved = moved + margin;
+    end
+    return moved;
+  endfunction
+
+  task automatic wait_until(real moment);
+    if (moment > $realtime) begin
+      #(moment - $realtime);
+    end
+  endtask
+
+  function automatic void release_core_reset();
+    rst_n = 1'b1;
+    driver.void_all();
+    model.void_all();
+    model.load_memory(controller.dram);
+    model.check_stable = 1'b1;
+  endfunction
+
+  // Read a register once the slave takes accesses again. ERROR answers before that are counted.
+  task automatic read_when_open(logic [7:0] offset, output logic [31:0] value, output int refused);
+    bit error;
+    refused = 0;
+    forever begin
+      reg_access(offset, 1'b0, '0, 3'd2, value, error);
+      if (!error) begin
+        break;
+      end
+      refused++;
+      if (refused > 32) begin
+        bench_fail($sformatf("core_reset: read of 0x%02h refused %0d times after a reset", offset, refused));
+      end
+    end
+  endtask
+
+  // Write SCHED, reset the core alone for exactly 4 clk periods, and reset the fabric at an offset from the rise of
+  // rst_n. SCHED must then read its reset value. A fabric reset that the slave sees while it still sees the core in
+  // reset can clear the request flag after the register file has stopped following it. If the flag was 1, the
+  // register file would take the change for a request and repeat the last access, the SCHED write. The flag is 0
+  // after both resets together and toggles once per access, so the two trials of a pair make an odd and an even
+  // number of accesses before the core reset.
+  task automatic core_reset_then_fabric_reset();
+    logic [31:0] value;
+    logic [31:0] sched_value;
+    logic [31:0] timing_value;
+    string failures;
+    string timing_text;
+    real offset;
+    real planned;
+    real core_fall;
+    real core_rise;
+    real fabric_fall;
+    real fabric_release;
+    real first_edge;
+    real rise_phase;
+    real fall_phase;
+    real sweep_start;
+    int pairs;
+    int accesses;
+    int refused;
+    int most_refused;
+    int parity;
+    bit timing_written;
+    int trial_count[2];
+    int failed_count[2];
+
+    if (!driver.idle()) begin
+      bench_fail("core_reset: link traffic outstanding before the core and fabric reset trials");
+    end
+    $display("[%0.3f ns] core_reset: SCHED write, core reset of 4 clk periods, then a fabric reset", $realtime);
+    sweep_start = $realtime;
+    pairs = 27;
+    failures = "";
+    most_refused = 0;
+    for (int i = 0; i < 2; i++) begin
+      trial_count[i] = 0;
+      failed_count[i] = 0;
+    end
+
+    for (int trial = 0; trial < 2 * pairs; trial++) begin
+      // Place the fabric reset's fall 4 and 2 ns before the rise of rst_n, then every 0.6 ns from the rise to 14.4 ns
+      // after it. Both trials of a pair use the same offset.
+      if (trial / 2 < 2) begin
+        offset = -4.0 + 2.0 * (trial / 2);
+      end else begin
+        offset = 0.6 * (trial / 2 - 2);
+      end
+
+      // reset both sides together, which clears the request flag
+      core_fall = clear_of_edges($realtime + 0.3, 0.03);
+      wait_until(core_fall);
+      model.check_stable = 1'b0;
+      rst_n = 1'b0;
+      hresetn = 1'b0;
+      wait_until(core_fall + 17.0 * period_ns);
+      release_core_reset();
+      @(posedge hclk);
+      #0.1;
+      hresetn = 1'b1;
+
+      // Count the accesses from the cleared flag. The first trial of a pair also writes DRAM_TIMING, which makes
+      // the count odd.
+      read_when_open(REG_ID, value, refused);
+      if (value !== ID_VALUE) begin
+        bench_fail($sformatf("core_reset: ID reads 0x%08h after both resets", value));
+      end
+      accesses = 1;
+      timing_written = trial % 2 == 0;
+      if (timing_written) begin
+        reg_write(REG_DRAM_TIMING, 32'h001D_061E);
+        accesses++;
+      end
+      reg_write(REG_SCHED, 32'h0000_000A);
+      accesses++;
+      parity = accesses % 2;
+
+      // Plan both resets from the next clk edge. The core reset falls at a phase of clk that moves on by the golden
+      // ratio from trial to trial. Every fall and rise is kept 30 ps off the edges of both clocks.
+      @(posedge clk);
+      planned = $realtime + period_ns * (0.618 * trial - $floor(0.618 * trial));
+      core_fall = clear_of_edges(planned, 0.03);
+      core_rise = core_fall + 4.0 * period_ns;
+      fabric_fall = clear_of_edges(core_rise + offset, 0.03);
+      first_edge = hclk_edge_time + 2.5 * $ceil((fabric_fall - hclk_edge_time) / 2.5);
+      fabric_release = first_edge + 5.0 + 0.1;
+      rise_phase = core_rise - clk_edge_time;
+      rise_phase = rise_phase - period_ns * $floor(rise_phase / period_ns);
+      fall_phase = fabric_fall - (first_edge - 2.5);
+      offset = fabric_fall - core_rise;
+
+      // Reset the core alone, then the fabric for three hclk edges. The master drives IDLE throughout, and hresetn
+      // rises just after an hclk edge.
+      wait_until(core_fall);
+      model.check_stable = 1'b0;
+      rst_n = 1'b0;
+      if (fabric_fall < core_rise) begin
+        wait_until(fabric_fall);
+        hresetn = 1'b0;
+        wait_until(core_rise);
+        release_core_reset();
+      end else begin
+        wait_until(core_rise);
+        release_core_reset();
+        wait_until(fabric_fall);
+        hresetn = 1'b0;
+      end
+      wait_until(fabric_release);
+      hresetn = 1'b1;
+
+      // read the written registers back
+      read_when_open(REG_SCHED, sched_value, refused);
+      timing_value = DRAM_TIMING_RESET;
+      if (timing_written) begin
+        reg_read(REG_DRAM_TIMING, timing_value);
+      end
+      if (refused > most_refused) begin
+        most_refused = refused;
+      end
+      trial_count[parity]++;
+      timing_text = timing_written ? $sformatf(", DRAM_TIMING 0x%08h", timing_value) : "";
+      $display("[%0.3f ns] core_reset: trial %0d, %0d accesses, hresetn falls %0.3f ns after rst_n rises", $realtime,
+               trial, accesses, offset);
+      $display("core_reset: trial %0d, rst_n rises %0.3f ns after clk, hresetn falls %0.3f ns after hclk",
+               trial, rise_phase, fall_phase);
+      $display("core_reset: trial %0d, SCHED 0x%08h%s after %0d refused reads", trial, sched_value, timing_text,
+               refused);
+      if (sched_value !== SCHED_RESET || timing_value !== DRAM_TIMING_RESET) begin
+        failed_count[parity]++;
+        failures = {failures, $sformatf(" %0.3f (%0d accesses, SCHED 0x%08h%s)", offset, accesses, sched_value,
+                                        timing_text)};
+        $display("core_reset: trial %0d, registers off their reset values after the core and fabric resets", trial);
+      end
+    end
+
+    // summary
+    $display("core_reset: %0d trials with an odd number of accesses before the core reset, %0d off the reset values",
+             trial_count[1], failed_count[1]);
+    $display("core_reset: %0d trials with an even number of accesses before the core reset, %0d off the reset values",
+             trial_count[0], failed_count[0]);
+    $display("core_reset: up to %0d refused reads after a reset, %0.1f ns for %0d trials", most_refused,
+             $realtime - sweep_start, 2 * pairs);
+    if (failed_count[0] + failed_count[1] > 0) begin
+      bench_fail({$sformatf("core_reset: %0d of %0d trials left a register off its reset value after a core reset",
+                            failed_count[0] + failed_count[1], 2 * pairs),
+                  " and a fabric reset, hresetn falling at (ns after rst_n rises, negative before it):", failures});
+    end
+    wait_core_ready(2000);
   endtask
 
   task automatic test_fabric_reset();

@@ -19,7 +19,8 @@ module msc_ahb_slave (
   output logic [31:0] ahb_hrdata,
 
   // core side
-  input  logic        core_rst_n,
+  input  logic        requests_open,
+  input  logic        flag_clear_open,
   output logic        request_toggle,
   output logic [4:0]  request_index,
   output logic        request_write,
@@ -41,6 +42,7 @@ module msc_ahb_slave (
   state_t current;
   logic   fabric_up;
   logic   core_up;
+  logic   clear_open;
   logic   ack_sync;
   logic   selected;
   logic   accepting;
@@ -60,12 +62,20 @@ module msc_ahb_slave (
     .sync_out (fabric_up)
   );
 
-  // synchronize the core reset state and the acknowledge
+  // Synchronize the core side's state and the acknowledge. The core side opens to requests only after its reset
+  // and a settling time, and allows the flag to be cleared only in a window that closes before that settling ends.
   msc_sync u_core_up_sync (
     .clk      (hclk),
     .rst_n    (1'b1),
-    .async_in (core_rst_n),
+    .async_in (requests_open),
     .sync_out (core_up)
+  );
+
+  msc_sync u_clear_sync (
+    .clk      (hclk),
+    .rst_n    (1'b1),
+    .async_in (flag_clear_open),
+    .sync_out (clear_open)
   );
 
   msc_sync u_ack_sync (
@@ -135,7 +145,12 @@ module msc_ahb_slave (
         end
       end
       LAUNCH: begin
-        state <= WAIT;
+        if (!core_up) begin
+          state <= ERROR_FIRST;
+          ahb_hresp <= 1'b1;
+        end else begin
+          state <= WAIT;
+        end
       end
       WAIT: begin
         if (!core_up) begin
@@ -170,10 +185,10 @@ module msc_ahb_slave (
   end
 
   // Load the write data one edge before the request flag flips, and flip it only if the fabric sample taken
-  // between the two edges still shows the fabric up. Data that the bus carried once the reset had begun can then
-  // never go out with a request.
+  // between the two edges still shows the fabric up and the core side still shows itself open. Data that the bus
+  // carried once the fabric reset had begun can then never go out with a request.
   assign load = (current == CAPTURE) && core_up && settled;
-  assign launch = (current == LAUNCH);
+  assign launch = (current == LAUNCH) && core_up;
 
   always_ff @(posedge hclk) begin
     if (load) begin
@@ -189,10 +204,10 @@ module msc_ahb_slave (
   end
 
   // The toggle keeps its value through a reset of either side alone, because the core side takes the toggle's
-  // current value as settled while it is in reset. It is cleared only when both are in reset, when no request can
-  // be raised.
+  // current value as settled while it is in reset and settling. It is cleared only when the fabric is in reset
+  // and the core side allows it, when no request can be raised and the core side follows the flag.
   always_ff @(posedge hclk) begin
-    if (!fabric_up && !core_up) begin
+    if (!fabric_up && clear_open) begin
       request_toggle <= 1'b0;
     end else if (launch) begin
       request_toggle <= !request_toggle;

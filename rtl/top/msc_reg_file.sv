@@ -15,6 +15,8 @@ module msc_reg_file
   /* verilator lint_on UNUSEDSIGNAL */
   output logic        ack_toggle,
   output logic [31:0] read_data,
+  output logic        requests_open,
+  output logic        flag_clear_open,
 
   // status
   input  logic        core_ready,
@@ -64,13 +66,41 @@ module msc_reg_file
     .sync_out (request_sync)
   );
 
-  // A read waits while a carry is on its way to an upper counter half.
-  assign perform = rst_n && (request_sync != ack_toggle) && !(|carry);
+  // The slave sees this side through two-flop synchronizers in hclk, so it can still raise a request, or clear the
+  // request flag in a reset of both sides, some hclk cycles after this side's reset has begun. The acknowledge
+  // follows the request flag while in reset and for SETTLE_CYCLES clk cycles after it, so that such a change
+  // arrives while it is followed and is dropped, whatever the reset's length. requests_open shows the slave that
+  // requests are taken again only once the following has ended. flag_clear_open, during which the slave may clear
+  // the flag, closes CLEAR_CLOSE cycles before the following ends, more than the slave's synchronizer and this
+  // side's take together (three hclk and four clk cycles).
+  localparam int SETTLE_CYCLES = 24;
+  localparam int CLEAR_CLOSE = 16;
 
-  // Follow the request toggle while in reset, so that a request raised before or during
-  // the reset is dropped instead of being performed on the fresh registers.
+  logic [4:0] settle_count;
+  logic       follow;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || perform) begin
+    if (!rst_n) begin
+      settle_count <= 5'(SETTLE_CYCLES);
+    end else if (settle_count != 5'd0) begin
+      settle_count <= settle_count - 5'd1;
+    end
+  end
+
+  assign follow = !rst_n || (settle_count != 5'd0);
+
+  always_ff @(posedge clk) begin
+    requests_open <= !follow;
+    flag_clear_open <= !rst_n || (settle_count > 5'(CLEAR_CLOSE));
+  end
+
+  // A read waits while a carry is on its way to an upper counter half.
+  assign perform = !follow && (request_sync != ack_toggle) && !(|carry);
+
+  // Follow the request toggle while following, so that a request raised before, during or just after the reset is
+  // dropped instead of being performed on the fresh registers.
+  always_ff @(posedge clk) begin
+    if (follow || perform) begin
       ack_toggle <= request_sync;
     end
   end

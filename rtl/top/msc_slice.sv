@@ -167,6 +167,8 @@ module msc_slice
   logic [31:0]       request_wdata;
   logic              ack_toggle;
   logic [31:0]       read_data;
+  logic              requests_open;
+  logic              flag_clear_open;
   logic              prefetch_enable;
   logic [3:0]        parity_flip;
   logic [3:0]        age_limit;
@@ -542,7 +544,8 @@ module msc_slice
     .ahb_hreadyout  (ahb_hreadyout),
     .ahb_hresp      (ahb_hresp),
     .ahb_hrdata     (ahb_hrdata),
-    .core_rst_n     (core_rst_n),
+    .requests_open  (requests_open),
+    .flag_clear_open(flag_clear_open),
     .request_toggle (request_toggle),
     .request_index  (request_index),
     .request_write  (request_write),
@@ -561,6 +564,8 @@ module msc_slice
     .request_wdata    (request_wdata),
     .ack_toggle       (ack_toggle),
     .read_data        (read_data),
+    .requests_open    (requests_open),
+    .flag_clear_open  (flag_clear_open),
     .core_ready       (core_ready),
     .read_hit         (evt_read_hit),
     .read_miss        (evt_read_miss),
