@@ -30,8 +30,18 @@ proc slice_hold_repair {repair args} {
   if {$passes >= 0} {
     lset args [expr {$passes + 1}] $::slice_shift_hold_passes
   }
-  puts "hold repair: every path, margin $::slice_shift_hold_margin ps, arguments $args"
+  # Time hold between the clocks in this step. The functional constraints leave it out, since the clocks are
+  # asynchronous there, but in the shift mode they rise together, and both modes define them from time 0 with
+  # the same port delays, so the functional clocks give these checks the shift mode's requirement.
+  foreach {from to} {hclk clk clk hclk} {
+    unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+  }
+  puts "hold repair: every path, with the crossings between the clocks, margin $::slice_shift_hold_margin ps,\
+    arguments $args"
   set status [catch {$repair -hold {*}$args} result options]
+  foreach {from to} {hclk clk clk hclk} {
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+  }
   set ::env(HOLD_SLACK_MARGIN) $margin
   return -options $options $result
 }
