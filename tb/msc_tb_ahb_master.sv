@@ -33,6 +33,7 @@ module msc_tb_ahb_master
   logic   previous_hready = 1'b1;
   logic   previous_hresp = 1'b0;
   int     reset_edges = 0;
+  logic   reset_sampled = 1'b0;
 
   initial begin
     hsel = 1'b0;
@@ -128,18 +129,29 @@ module msc_tb_ahb_master
     end
   endtask
 
+  // sample hresetn as the slave does
+  always @(negedge hclk) begin
+    reset_sampled = !hresetn;
+  end
+
+  // restart the count at each release
+  always @(posedge hresetn) begin
+    reset_edges = 0;
+  end
+
   always @(posedge hclk) begin
     cycle++;
 
-    // check the slave's reset state
+    // Count only the edges that follow a low sample of hresetn. The slave is idle from the first such edge, and
+    // the outputs it set there are read at the next one.
     if (!hresetn) begin
-      reset_edges++;
+      if (reset_sampled) begin
+        reset_edges++;
+      end
       if (reset_edges >= 2 && (!hready || hresp || hrdata !== '0)) begin
         bench_fail("AHB slave not idle with OKAY and zero data while hresetn is low");
       end
     end else begin
-      reset_edges = 0;
-
       // An ERROR must take two cycles, the first with hreadyout low.
       if (hready && hresp && !(previous_hresp && !previous_hready)) begin
         bench_fail("AHB ERROR response without its first cycle");
