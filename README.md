@@ -15,7 +15,7 @@ review of the plan in [doc/design_review.rst](doc/design_review.rst), and the re
 
 ## Status
 
-The design is **not signed off**. The sixteenth pass ([runs/msc_sixteenth_pass.rst](runs/msc_sixteenth_pass.rst)) mended the AHB slave's handling of the fabric reset (caac637): a write cut by `hresetn` was performed with the data that `ahb_hwdata` carried during the reset, and the state and bus outputs each took `hresetn` as a reset of their own. The slave now samples `hresetn` once a cycle on the falling edge of `hclk` and every flop of it follows that sample; the bench's `fabric_reset` test cuts writes with other data on the bus and fails on the slave before the mend. The flow now pads the `hclk` tree to the core registers' target, for the shift mode's hold between the clocks (-362.1 ps in run K; about +25 ps at SS and -58 ps at FF at run L's tree stage, placement parasitics). Top run L, with both changes, reached its detailed route (global route 90 overflow, setup missed only at the three reset-gated controller outputs, hold cells 8.24%; 24,253 markers after the first round) and was stopped in its second round by the end of the pass: it has no final stage or whole run yet, so **the mended slave's layout is not signed off**, and every top figure below is run K's, made with the slave before the mend (files of 0f387f4). The fifteenth pass ([runs/msc_fifteenth_pass.rst](runs/msc_fifteenth_pass.rst)) routed top run K (the fourteenth pass's mended RTL, constraints and legalizer bound; 41 markers left after six rounds) and ran its final stage and whole sign-off run on the delivered partition views: SIGNOFF FAIL only on the drc check's pending row, whose items now pass (removed), so 21 checks pass and every other check is open on a pending row. Setup is met at every corner and mode (+25.7 ps at SS), the three reset-gated controller outputs among them; hold misses in the functional mode by up to 35.4 ps at FF (the scheduler's fill data into the memory hub), and the shift mode's hold check between `hclk` and `clk`, run on a routed top for the first time, misses by 362.1 ps at SS (64 endpoints) and at `scan_out[7]` by 332.0 ps, because the `hclk` tree is about 470 ps shorter than the top's `clk` taps and the flow repairs hold on the functional constraints alone. That miss is listed, not mended. The scheduler's ECO stage was started again and stopped for memory in its detailed route, so its views by `make` are still not written. The bank's worst setup path (-280.5 ps) was traced to 84 um of wire between the response queue's select and its output registers, driven by one BUFx3. The fourteenth pass ([runs/msc_fourteenth_pass.rst](runs/msc_fourteenth_pass.rst))
+The design is **not signed off**. The seventeenth pass ([runs/msc_seventeenth_pass.rst](runs/msc_seventeenth_pass.rst)) mended the register handshake across a core reset of the least low time (3967c2c): a write that `rst_n` met just before or after its address phase could be performed after the reset although answered ERROR, and a fabric reset just after a core reset could repeat the last access. The register file now follows the request flag for 24 `clk` cycles after its reset and tells the slave when it takes requests again and while the flag may be cleared; two `core_reset` bench steps fail on the RTL before the mend and pass after it. The bench's idle check in a fabric reset now follows the interface at power-up (a2d2002), and the top's hold repair now times the crossings between the clocks that the shift mode checks (09e0a54). On a new machine with an empty build folder it built the bank (repeats the fourteenth pass: 2 shorts, setup -280.5 ps) and the scheduler (routed clean) again and started top run M from synthesis with the files of 09e0a54, which carries both the sixteenth pass's fabric-reset mend and this pass's. Run M reached its detailed route in 57 min (global route 45 overflow, setup after repair -125.6 ps only at the three reset-gated controller outputs, the register crossings between the clocks meeting shift-mode hold in an estimate). **Neither mend's layout is signed off**, and every top figure below is still run K's, made with the slave before both mends (files of 0f387f4). The sixteenth pass ([runs/msc_sixteenth_pass.rst](runs/msc_sixteenth_pass.rst)) mended the AHB slave's handling of the fabric reset (caac637): a write cut by `hresetn` was performed with the data that `ahb_hwdata` carried during the reset, and the state and bus outputs each took `hresetn` as a reset of their own. The slave now samples `hresetn` once a cycle on the falling edge of `hclk` and every flop of it follows that sample; the bench's `fabric_reset` test cuts writes with other data on the bus and fails on the slave before the mend. The flow now pads the `hclk` tree to the core registers' target, for the shift mode's hold between the clocks (-362.1 ps in run K; about +25 ps at SS and -58 ps at FF at run L's tree stage, placement parasitics). Top run L, with both changes, reached its detailed route (global route 90 overflow, setup missed only at the three reset-gated controller outputs, hold cells 8.24%; 24,253 markers after the first round) and was stopped in its second round by the end of the pass: it has no final stage or whole run yet, so **the mended slave's layout is not signed off**, and every top figure below is run K's, made with the slave before the mend (files of 0f387f4). The fifteenth pass ([runs/msc_fifteenth_pass.rst](runs/msc_fifteenth_pass.rst)) routed top run K (the fourteenth pass's mended RTL, constraints and legalizer bound; 41 markers left after six rounds) and ran its final stage and whole sign-off run on the delivered partition views: SIGNOFF FAIL only on the drc check's pending row, whose items now pass (removed), so 21 checks pass and every other check is open on a pending row. Setup is met at every corner and mode (+25.7 ps at SS), the three reset-gated controller outputs among them; hold misses in the functional mode by up to 35.4 ps at FF (the scheduler's fill data into the memory hub), and the shift mode's hold check between `hclk` and `clk`, run on a routed top for the first time, misses by 362.1 ps at SS (64 endpoints) and at `scan_out[7]` by 332.0 ps, because the `hclk` tree is about 470 ps shorter than the top's `clk` taps and the flow repairs hold on the functional constraints alone. That miss is listed, not mended. The scheduler's ECO stage was started again and stopped for memory in its detailed route, so its views by `make` are still not written. The bank's worst setup path (-280.5 ps) was traced to 84 um of wire between the response queue's select and its output registers, driven by one BUFx3. The fourteenth pass ([runs/msc_fourteenth_pass.rst](runs/msc_fourteenth_pass.rst))
 mended three RTL bugs (a request-credit count that wrapped at 64, fill requests held without bound behind writebacks of
 their bank, and the register handshake across a fabric reset), each with a bench test that fails on the RTL before the
 mend; kept the hold check between `clk` and `hclk` in the shift mode; and gave the top's legalizer its 108 um bound in
@@ -133,14 +133,14 @@ global-route parasitics: they are estimates. Every open item is listed in [signo
 | Static IR drop | 3% (2% top, 1% partition) | top run K: 6.54% VDD, 3.57% VSS under sign-off's one node for each partition (`tool:` row tried again, fifteenth pass); 1.75% VDD, 1.35% VSS with the partitions' current spread (`make check-ir-spread`, passes); top run J: 6.54% VDD, 3.57% VSS, one node for each partition (`tool:` row, thirteenth pass); top run I: 6.54% VDD, 3.57% VSS under the one-node model again with signoff 1.6d (`tool:` row, twelfth pass); top run G: 5.85% VDD, 4.92% VSS in its whole run under sign-off's one node for each partition (pending `tool:` row); 1.33% VDD, 1.70% VSS with each partition's current spread over its supply vias (`make check-ir-spread`, eleventh pass), which stands in; bank passes (whole run, ninth pass); scheduler 0.71% VDD, 0.68% VSS (seventh pass) | [eleventh pass](runs/msc_eleventh_pass.rst), [ninth pass](runs/msc_ninth_pass.rst) |
 | Spine cuts of the plan | routable | run K (fourteenth and fifteenth passes): global route 62 overflow, 41 markers after six rounds on seven nets at the upper banks' inner edges; whole run 41 routing rule violations, 2 shorts in lvs (**missed**); run J (thirteenth pass): global route 456 overflow, 115 markers after six rounds, none across the scheduler, 102 at the lower channel's mouth; whole run 140 rule violations and 29 shorts in routing, 1 in lvs (**missed**); run J2: 80 overflow at its first global route; run I (twelfth pass): global route 1,159 overflow, six rounds of detailed route left 675 markers, 456 on two nets across the scheduler and 187 at the lower channel's mouth (**missed**); run G (tenth pass): global route 5,992 overflow, detailed route of three rounds left 10,889 markers, most in the spine around the memory hub (x 250 to 350 um, y 150 to 300 um), 525 shorts in its whole run (**missed**); run H3 with a 104 um spine (eleventh pass): first global route 4,576 overflow, nearly none in the spine, most at the scheduler's north edge (**missed**) | [tenth pass](runs/msc_tenth_pass.rst), [eleventh pass](runs/msc_eleventh_pass.rst) |
 
-Found in the third to sixteenth passes and not yet fixed:
+Found in the third to seventeenth passes and not yet fixed:
 
 - The shift mode's hold between `hclk` and `clk` (fifteenth pass, run K): the `hclk` tree reached its registers 45 to 94 ps after
   the port, the top's `clk` registers about 500 ps after theirs, and with one tester waveform on both clocks the paths from `hclk`
   into `clk` missed hold by 362.1 ps at SS (64 endpoints) and `scan_out[7]` by 332.0 ps. The flow now pads the `hclk` tree's root to the
   core registers' target (caac637); at run L's tree stage the crossings read +24.9 ps and -9.8 ps at SS, -1.3 ps, -4.9 ps and
-  -58.0 ps (`scan_out[7]`) at FF with placement parasitics. The flow's hold repair still reads the functional constraints alone,
-  where these paths are false, so what is left of them is not repaired.
+  -58.0 ps (`scan_out[7]`) at FF with placement parasitics. The top's hold repair now lifts the functional false paths between the
+  clocks for its every-path step (09e0a54); run M is the first run with it, and no routed top shows its effect yet.
 
 - Run J's setup miss: the repair buffers a long net of the scheduler's fill data in a chain over the lower bank row,
   the gap and the channel, and the move of cells off those obstacles sent the chain's links to x 79, 303, 164 and
@@ -186,7 +186,14 @@ Found in the third to sixteenth passes and not yet fixed:
   run again with the reset one edge later (`fabric_reset_raised`), but those two steps were not moved (sixteenth pass).
   The handshake trials model a late request flag by a slowed core clock, under which the next write took up to 9
   wait states; the limit of 8 at the rated clocks was not checked for that case. A split of the slave's flops by an
-  assertion inside a capture window cannot be shown by RTL simulation, so no test shows its mend.
+  assertion inside a capture window cannot be shown by RTL simulation, so no test shows its mend. Every fabric reset
+  of the `fabric_reset` run follows an accepted address phase, which clears `ahb_hrdata`, so a slave that leaves the
+  read data uncleared in the reset passes that run from a zero start; `core_reset` and gate simulation from random
+  starts catch it (seventeenth pass).
+- The register file's settling after a core reset (24 `clk` cycles, the clear window closing 16 cycles before its
+  end) rests on the rated clocks: its bounds allow three `hclk` cycles of the slave's synchronizer, and a slower
+  `hclk` would need more. The bench's core-reset steps run at the rated clocks only, and no write of theirs ended
+  with OKAY, so that response is allowed but not exercised (seventeenth pass).
 - The bank's fill-turn flag after a reset survives as a control mutant; which side takes the first contested credit
   is left free by the specification.
 - The bank's worst setup path (the tag pipeline's fill push into the response queue) read -280.5 ps in the fourteenth
@@ -206,7 +213,7 @@ the bank, with no change to any SRAM access. A third, one copy of the bank's sel
 was built, found worse and reverted (63c1952). A fourth gives the bank four copies of the fill buffer's read pointer
 (4bf6792), for the response queue's select from it, which missed setup by 182.7 ps in the eleventh pass's bank. The fourteenth pass mended three bugs, each found by a failing input: the scheduler's request-credit count
 (cf6b9de), the bank's fill requests behind writebacks (45a1ffc) and the AHB slave's handshake across a fabric reset
-(ac4aedf). The sixteenth pass mended the slave's fabric reset again, with a test that fails before it (caac637). AGE_PROMOTIONS now counts, as the RTL does, each issue that promotes entries once, and the
+(ac4aedf). The sixteenth pass mended the slave's fabric reset again, with a test that fails before it (caac637). The seventeenth pass mended the register handshake across a core reset of 4 `clk` cycles, with two tests that fail before it (3967c2c). AGE_PROMOTIONS now counts, as the RTL does, each issue that promotes entries once, and the
 bench checks it. The partitions' outlines at the freeze are 199.8 x 95.04 um (bank) and 230.04 x 81.54 um
 (scheduler), derived in [doc/plan.rst](doc/plan.rst) ("Outlines at RTL freeze"). The die was 481.572 x 343.98 um
 at the freeze, 509.544 x 363.96 um once the spine was raised to 88 um in the second pass, and is 531.846 x 379.89 um
