@@ -157,6 +157,12 @@ database before its ECO stage, as run L did.
        -125.6 ps at the three reset-gated controller outputs (``mc_rsp_credit`` worst); functional hold 712
        endpoints, 376 cells to +17.0 ps; every path 163 endpoints, 134 cells to +2.3 ps
      - 64 min; 90 overflow; setup -76.7 ps at the same three outputs; hold 544 and 335 cells
+   * - detailed route
+     - 46 min on 12 threads, peak 28.3 GB; six rounds left 23,954, 3,414, 1,878, 89, 32 and 31 markers
+     - first round 24,253 markers in 47 min; stopped in its second round
+   * - final stage
+     - 11 min
+     -
 
 Timed on run M's global-route database with the shift constraints and placement parasitics (an openroad script of
 this pass, not part of the flow), the register paths between the clocks now meet hold: from ``hclk`` into ``clk``
@@ -165,3 +171,43 @@ this pass, not part of the flow), the register paths between the clocks now meet
 ``scan_out[7]`` and ``scan_out[3]`` at -57.6 ps and -40.1 ps at FF, but it reads the SDC's mean clock arrivals
 before the clocks are propagated, so its port figures are not comparable with the flow's or sign-off's; sign-off's
 figures on the routed run are the ones that count.
+
+The 31 markers are 27 shorts, 3 metal spacings and one end-of-line spacing. 28 of them lie in the channel between
+the bank columns, on u_bank2's east edge (x 279 to 281 um) and u_bank3's west edge (x 292 to 296 um) at y 162 to
+174 um, where run K's 41 markers stood; one stands at (85.6, 211.4) um on M3 and two at (156.2, 0.2) um on M5 by
+the south edge. After the final stage the top holds 7,728 hold cells, 765.8 um2 or 8.07% of 9,490.0 um2 of cells
+(limit under 10%), and 4,984 SLVT cells, 8.67% of 57,453 (``make check-cell-mix``). The layout picture is
+``runs/msc_seventeenth_pass_top_route.png``.
+
+Top run M: whole run
+--------------------
+
+``signoff run signoff/msc_slice.toml -j 8 -D results=build/flow_top_m/results/asap7/msc_slice/base -D
+sched_views=build/views_base/msc_sched --out build/signoff/msc_slice`` (sign-off files of this pass):
+
+===========  ======================================================================================================
+Check        Top run M (run K's whole run, fifteenth pass, in brackets)
+===========  ======================================================================================================
+pass         lock, size, placement, structure, design, crossings, equiv, grid, bench, parasitics, corners, rtl,
+             coverage, macros, gatesim, power, mutants, exceptions, constrained, sdc
+slack        setup met at every corner and mode: +30.8 ps at SS (``u_mem_hub/fill_return_q[2]`` into
+             ``bank_fill_data[322]``), the three reset-gated controller outputs among the passing paths [+25.7 ps];
+             hold +15.2 ps at SS, +9.5 ps at TT and -3.2 ps at FF in both modes (3 of 26,794 endpoints,
+             ``u_reg_file/parity_flip[2]`` into the scan input of ``u_reg_file/events[5][3]``) [-35.4 ps at FF in the
+             functional mode, -362.1 ps at SS in the shift mode between the clocks]; no path between ``hclk`` and
+             ``clk`` misses hold in the shift mode
+electrical   89 pins over the slew limit at SS, 35 at TT, 28 at FF (worst the scheduler's ``scan_in[2]``, 830 ps)
+clocks       one clock pin at 70.1 ps of slew at TT (``u_reset/bank_rst_n[3]``, limit 60 ps)
+routing      31 rule violations (27 shorts, 3 metal spacings, one end-of-line spacing), 6 shorts [41]
+lvs          2 shorts (VDD, VSS, ``bank_fill_data[502]`` and ``sched_fill_data[284]`` joined; ``net48371`` to the
+             inside of u_bank2) [2]
+ir           6.54% VDD, 3.57% VSS under the one-node model (``tool:`` row)
+macros       passes, so its pending row (the thirteenth pass's tree-stage abstracts) is removed
+===========  ======================================================================================================
+
+The exceptions check notes that the multicycle path from ``hresetn`` to the slave's falling-edge sampler is not
+proved by the tool; its written reason is in ``sdc/msc_slice_interfaces.sdc``, and the bench's late-release case in
+``fabric_reset`` stands for it. Own checks on run M's final database: ``make check-cell-mix`` passes (above),
+``make check-scan-shift`` passes (all 8 chains flush, 4,340 to 6,995 flops, and the scan input cones), and
+``make check-ir-spread`` reads 1.57% VDD and 1.15% VSS and passes (limit 2%). Flat timing (``make
+check-flat-timing``, ``make check-clock-targets``) was not run.

@@ -7,7 +7,7 @@ the memory hub and an AHB-Lite register slave. It places two hardened partitions
 (four copies, each with four 64x28 tag SRAMs and four 256x128 data SRAMs) and the scheduler `msc_sched`
 (a reorder queue and a 64-line write buffer in eight 64x64 register files).
 
-![The routed top without its power grid: four bank copies, the scheduler, the spine with the memory hub's buses on M6 and M7 (run: fifteenth pass, top run K, 41 markers left)](runs/msc_fifteenth_pass_top_route.png)
+![The routed top without its power grid: four bank copies, the scheduler, the spine with the memory hub's buses on M6 and M7 (run: seventeenth pass, top run M, files of 09e0a54, 31 markers left)](runs/msc_seventeenth_pass_top_route.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst), the
 review of the plan in [doc/design_review.rst](doc/design_review.rst), and the record of runs in
@@ -15,7 +15,7 @@ review of the plan in [doc/design_review.rst](doc/design_review.rst), and the re
 
 ## Status
 
-The design is **not signed off**. The seventeenth pass ([runs/msc_seventeenth_pass.rst](runs/msc_seventeenth_pass.rst)) mended the register handshake across a core reset of the least low time (3967c2c): a write that `rst_n` met just before or after its address phase could be performed after the reset although answered ERROR, and a fabric reset just after a core reset could repeat the last access. The register file now follows the request flag for 24 `clk` cycles after its reset and tells the slave when it takes requests again and while the flag may be cleared; two `core_reset` bench steps fail on the RTL before the mend and pass after it. The bench's idle check in a fabric reset now follows the interface at power-up (a2d2002), and the top's hold repair now times the crossings between the clocks that the shift mode checks (09e0a54). On a new machine with an empty build folder it built the bank (repeats the fourteenth pass: 2 shorts, setup -280.5 ps) and the scheduler (routed clean) again and started top run M from synthesis with the files of 09e0a54, which carries both the sixteenth pass's fabric-reset mend and this pass's. Run M reached its detailed route in 57 min (global route 45 overflow, setup after repair -125.6 ps only at the three reset-gated controller outputs, the register crossings between the clocks meeting shift-mode hold in an estimate). **Neither mend's layout is signed off**, and every top figure below is still run K's, made with the slave before both mends (files of 0f387f4). The sixteenth pass ([runs/msc_sixteenth_pass.rst](runs/msc_sixteenth_pass.rst)) mended the AHB slave's handling of the fabric reset (caac637): a write cut by `hresetn` was performed with the data that `ahb_hwdata` carried during the reset, and the state and bus outputs each took `hresetn` as a reset of their own. The slave now samples `hresetn` once a cycle on the falling edge of `hclk` and every flop of it follows that sample; the bench's `fabric_reset` test cuts writes with other data on the bus and fails on the slave before the mend. The flow now pads the `hclk` tree to the core registers' target, for the shift mode's hold between the clocks (-362.1 ps in run K; about +25 ps at SS and -58 ps at FF at run L's tree stage, placement parasitics). Top run L, with both changes, reached its detailed route (global route 90 overflow, setup missed only at the three reset-gated controller outputs, hold cells 8.24%; 24,253 markers after the first round) and was stopped in its second round by the end of the pass: it has no final stage or whole run yet, so **the mended slave's layout is not signed off**, and every top figure below is run K's, made with the slave before the mend (files of 0f387f4). The fifteenth pass ([runs/msc_fifteenth_pass.rst](runs/msc_fifteenth_pass.rst)) routed top run K (the fourteenth pass's mended RTL, constraints and legalizer bound; 41 markers left after six rounds) and ran its final stage and whole sign-off run on the delivered partition views: SIGNOFF FAIL only on the drc check's pending row, whose items now pass (removed), so 21 checks pass and every other check is open on a pending row. Setup is met at every corner and mode (+25.7 ps at SS), the three reset-gated controller outputs among them; hold misses in the functional mode by up to 35.4 ps at FF (the scheduler's fill data into the memory hub), and the shift mode's hold check between `hclk` and `clk`, run on a routed top for the first time, misses by 362.1 ps at SS (64 endpoints) and at `scan_out[7]` by 332.0 ps, because the `hclk` tree is about 470 ps shorter than the top's `clk` taps and the flow repairs hold on the functional constraints alone. That miss is listed, not mended. The scheduler's ECO stage was started again and stopped for memory in its detailed route, so its views by `make` are still not written. The bank's worst setup path (-280.5 ps) was traced to 84 um of wire between the response queue's select and its output registers, driven by one BUFx3. The fourteenth pass ([runs/msc_fourteenth_pass.rst](runs/msc_fourteenth_pass.rst))
+The design is **not signed off**. The seventeenth pass ([runs/msc_seventeenth_pass.rst](runs/msc_seventeenth_pass.rst)) mended the register handshake across a core reset of the least low time (3967c2c): a write that `rst_n` met just before or after its address phase could be performed after the reset although answered ERROR, and a fabric reset just after a core reset could repeat the last access. The register file now follows the request flag for 24 `clk` cycles after its reset and tells the slave when it takes requests again and while the flag may be cleared; two `core_reset` bench steps fail on the RTL before the mend and pass after it. The bench's idle check in a fabric reset now follows the interface at power-up (a2d2002), and the top's hold repair now times the crossings between the clocks that the shift mode checks (09e0a54). On a new machine with an empty build folder it built the bank (repeats the fourteenth pass: 2 shorts, setup -280.5 ps) and the scheduler (routed clean) again and started top run M from synthesis with the files of 09e0a54, which carries both the sixteenth pass's fabric-reset mend and this pass's. Run M was routed (31 markers after six rounds, 46 min on 12 threads) and had its whole sign-off run with this pass's sign-off files (`build/signoff/msc_slice`): setup is met at every corner and mode (+30.8 ps at SS), the three reset-gated controller outputs among them; every path between `hclk` and `clk` now meets hold in the shift mode (run K -362.1 ps); hold misses by 3.2 ps at FF (3 endpoints, a register-file scan input); 89 slew pins, one clock pin at 70.1 ps, 31 routing rule violations with 6 shorts in routing and 2 in lvs, and ir on its `tool:` row are open; the macros check passes, so its pending row is removed. Its drc, levels and record checks had not ended when this was written, so the run has no verdict line here yet. Own checks on run M: hold cells 8.07%, all 8 chains flush, static drop 1.57% (VDD) and 1.15% (VSS) with the partitions' current spread, all passing. Both mends are thus laid out and have had a whole sign-off run, which does not pass; its open items are on pending rows. Top figures that name run M come from the files of 09e0a54, and older figures name the run that made them. The sixteenth pass ([runs/msc_sixteenth_pass.rst](runs/msc_sixteenth_pass.rst)) mended the AHB slave's handling of the fabric reset (caac637): a write cut by `hresetn` was performed with the data that `ahb_hwdata` carried during the reset, and the state and bus outputs each took `hresetn` as a reset of their own. The slave now samples `hresetn` once a cycle on the falling edge of `hclk` and every flop of it follows that sample; the bench's `fabric_reset` test cuts writes with other data on the bus and fails on the slave before the mend. The flow now pads the `hclk` tree to the core registers' target, for the shift mode's hold between the clocks (-362.1 ps in run K; about +25 ps at SS and -58 ps at FF at run L's tree stage, placement parasitics). Top run L, with both changes, reached its detailed route and was stopped in its second round by the end of the pass; run M of the seventeenth pass replaces it. The fifteenth pass ([runs/msc_fifteenth_pass.rst](runs/msc_fifteenth_pass.rst)) routed top run K (the fourteenth pass's mended RTL, constraints and legalizer bound; 41 markers left after six rounds) and ran its final stage and whole sign-off run on the delivered partition views: SIGNOFF FAIL only on the drc check's pending row, whose items now pass (removed), so 21 checks pass and every other check is open on a pending row. Setup is met at every corner and mode (+25.7 ps at SS), the three reset-gated controller outputs among them; hold misses in the functional mode by up to 35.4 ps at FF (the scheduler's fill data into the memory hub), and the shift mode's hold check between `hclk` and `clk`, run on a routed top for the first time, misses by 362.1 ps at SS (64 endpoints) and at `scan_out[7]` by 332.0 ps, because the `hclk` tree is about 470 ps shorter than the top's `clk` taps and the flow repairs hold on the functional constraints alone. That miss is listed, not mended. The scheduler's ECO stage was started again and stopped for memory in its detailed route, so its views by `make` are still not written. The bank's worst setup path (-280.5 ps) was traced to 84 um of wire between the response queue's select and its output registers, driven by one BUFx3. The fourteenth pass ([runs/msc_fourteenth_pass.rst](runs/msc_fourteenth_pass.rst))
 mended three RTL bugs (a request-credit count that wrapped at 64, fill requests held without bound behind writebacks of
 their bank, and the register handshake across a fabric reset), each with a bench test that fails on the RTL before the
 mend; kept the hold check between `clk` and `hclk` in the shift mode; and gave the top's legalizer its 108 um bound in
@@ -121,17 +121,17 @@ global-route parasitics: they are estimates. Every open item is listed in [signo
 | Read-hit latency, farthest bank | at most 10 cycles | 8 cycles (fd13cef) | bench `+test=workload` |
 | Coverage, lines and branches | at least 90% | 100% at every level; top again at fd13cef | `signoff run --only coverage` |
 | Mutants caught | 26 of 30 and 14 of 20 | top 30 and 18; scheduler 27 and 19; bank 24 and 19 (**missed**, the six survivors change nothing at the slice's ports within the specification; seventh pass, c1eb31f) | `signoff run --only mutants` |
-| Core clock 900 MHz at SS, setup | slack at least 0 | top run K +25.7 ps, met at every corner and mode, the three reset-gated controller outputs among them (whole run, fifteenth pass); scheduler -57.9 ps before its ECO stage (184 endpoints, whole run, fourteenth pass, **missed**); bank -280.5 ps (323 endpoints, whole run, fourteenth pass, **missed**); top run K -90.2 ps at global route, only at the three reset-gated controller outputs (fourteenth pass, **missed**); top run J2 +0.4 ps at registers, -20.8 ps at three reset-gated controller outputs (partial run, thirteenth pass, **missed**); top run J -162.6 ps (11 endpoints, whole run, thirteenth pass, **missed**); scheduler -76.6 ps before its ECO stage (whole run, thirteenth pass, **missed**); top run I -68.4 ps (37 endpoints) and -249.7 ps at `mc_slice_ready` (whole run, not finished, twelfth pass, **missed**); bank -88.6 ps with read-pointer copies (whole run, twelfth pass, **missed**); top run G +8.4 ps (whole run of routed run G, eleventh pass); run H3 -269.3 ps at global route (104 um spine, eleventh pass, **missed**); top -26.4 ps (whole run of routed top run F, 6 endpoints; ninth pass), flat across the levels -51.3 ps into u_bank3's request data, -215.8 ps inside the eighth pass's bank (**missed**); bank -181.6 ps (whole run, routed, before its ECO stage, 342 endpoints, **missed**; ninth pass), -182.7 ps with early data SRAM clocks (220 endpoints, eleventh pass, **missed**); scheduler -53.9 ps, whole run of the routed scheduler before its ECO stage (193 port captures, **missed**; seventh pass) | [ninth pass](runs/msc_ninth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
-| Hold at SS and FF | slack at least 0 | top run K -35.4 ps at FF (813 endpoints, the scheduler's fill data into the memory hub) and -2.2 ps at SS in the functional mode; shift mode -362.1 ps at SS between `hclk` and `clk` (64 endpoints) and -332.0 ps at `scan_out[7]` (whole run, fifteenth pass, **missed**); scheduler -10.3 ps at FF (1 endpoint, fourteenth pass, **missed**); bank -8.7 ps at FF (22 endpoints, whole run, fourteenth pass, **missed**); top run J2 -33.0 ps at FF (380 endpoints, partial run, thirteenth pass, **missed**); top run J -41.0 ps at FF (552 endpoints, whole run, thirteenth pass, **missed**); scheduler -2.5 ps at FF (thirteenth pass, **missed**); top run I -36.7 ps at FF (60 endpoints, whole run, twelfth pass, **missed**); bank -96.0 ps at FF (twelfth pass, **missed**); top run G -12.8 ps at FF (67 endpoints, whole run, eleventh pass, **missed**); top -22.8 ps at FF (whole run of run F, 70 endpoints, scheduler fill data into the memory hub; passes at SS; flat -84.6 ps at FF inside the banks, -44.9 ps at the scheduler's fill data) (**missed**); bank -61.8 ps at FF (whole run, 310 endpoints, **missed**; ninth pass), -79.8 ps with early data SRAM clocks (eleventh pass); scheduler passes (whole run, seventh pass) | [ninth pass](runs/msc_ninth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
+| Core clock 900 MHz at SS, setup | slack at least 0 | top run M +30.8 ps, met at every corner and mode, the three reset-gated controller outputs among them (whole run, seventeenth pass, files of 09e0a54); top run K +25.7 ps, met at every corner and mode, the three reset-gated controller outputs among them (whole run, fifteenth pass); scheduler -57.9 ps before its ECO stage (184 endpoints, whole run, fourteenth pass, **missed**); bank -280.5 ps (323 endpoints, whole run, fourteenth pass, **missed**); top run K -90.2 ps at global route, only at the three reset-gated controller outputs (fourteenth pass, **missed**); top run J2 +0.4 ps at registers, -20.8 ps at three reset-gated controller outputs (partial run, thirteenth pass, **missed**); top run J -162.6 ps (11 endpoints, whole run, thirteenth pass, **missed**); scheduler -76.6 ps before its ECO stage (whole run, thirteenth pass, **missed**); top run I -68.4 ps (37 endpoints) and -249.7 ps at `mc_slice_ready` (whole run, not finished, twelfth pass, **missed**); bank -88.6 ps with read-pointer copies (whole run, twelfth pass, **missed**); top run G +8.4 ps (whole run of routed run G, eleventh pass); run H3 -269.3 ps at global route (104 um spine, eleventh pass, **missed**); top -26.4 ps (whole run of routed top run F, 6 endpoints; ninth pass), flat across the levels -51.3 ps into u_bank3's request data, -215.8 ps inside the eighth pass's bank (**missed**); bank -181.6 ps (whole run, routed, before its ECO stage, 342 endpoints, **missed**; ninth pass), -182.7 ps with early data SRAM clocks (220 endpoints, eleventh pass, **missed**); scheduler -53.9 ps, whole run of the routed scheduler before its ECO stage (193 port captures, **missed**; seventh pass) | [ninth pass](runs/msc_ninth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
+| Hold at SS and FF | slack at least 0 | top run M -3.2 ps at FF in both modes (3 endpoints, a register-file scan input), every path between `hclk` and `clk` met in the shift mode (whole run, seventeenth pass, **missed**); top run K -35.4 ps at FF (813 endpoints, the scheduler's fill data into the memory hub) and -2.2 ps at SS in the functional mode; shift mode -362.1 ps at SS between `hclk` and `clk` (64 endpoints) and -332.0 ps at `scan_out[7]` (whole run, fifteenth pass, **missed**); scheduler -10.3 ps at FF (1 endpoint, fourteenth pass, **missed**); bank -8.7 ps at FF (22 endpoints, whole run, fourteenth pass, **missed**); top run J2 -33.0 ps at FF (380 endpoints, partial run, thirteenth pass, **missed**); top run J -41.0 ps at FF (552 endpoints, whole run, thirteenth pass, **missed**); scheduler -2.5 ps at FF (thirteenth pass, **missed**); top run I -36.7 ps at FF (60 endpoints, whole run, twelfth pass, **missed**); bank -96.0 ps at FF (twelfth pass, **missed**); top run G -12.8 ps at FF (67 endpoints, whole run, eleventh pass, **missed**); top -22.8 ps at FF (whole run of run F, 70 endpoints, scheduler fill data into the memory hub; passes at SS; flat -84.6 ps at FF inside the banks, -44.9 ps at the scheduler's fill data) (**missed**); bank -61.8 ps at FF (whole run, 310 endpoints, **missed**; ninth pass), -79.8 ps with early data SRAM clocks (eleventh pass); scheduler passes (whole run, seventh pass) | [ninth pass](runs/msc_ninth_pass.rst), [seventh pass](runs/msc_seventh_pass.rst) |
 | Insertion delay | at most 595 ps | flat timing of run F with the eighth pass's routed partitions (ninth pass, SS): latest 718 ps at u_bank3's response queue; bank pins at 285 to 347 ps and their registers 217 to 371 ps after them, scheduler pin at 230 ps, top register groups 559 to 711 ps (**missed**) | `make check-clock-targets`, [ninth pass](runs/msc_ninth_pass.rst) |
 | Skew across the core domain | at most 100 ps | 216 ps across 45,090 sinks of `clk`, flat timing of run F (ninth pass, `make check-clock-targets`), the banks' registers spreading over about 155 ps below their pins (**missed**) | [ninth pass](runs/msc_ninth_pass.rst) |
-| Hold buffers | under 10% of cell area | routed top run K 8.16% (7,861 cells, `make check-cell-mix`, fifteenth pass); routed top run J 7.81% (7,544 cells), bank 3.98%, scheduler 4.32% (`make check-cell-mix`, thirteenth pass); routed top run I 8.99% (9,247 cells, `make check-cell-mix`, twelfth pass); routed: bank 8.14% (ninth pass), scheduler 4.45% (seventh pass's route), top 14.51% (12,454 cells in run F, **missed**); run G 14.15% (12,309 cells, `make check-cell-mix`, eleventh pass, **missed**); runs H2 and H3 after the tree stage 6,091 and 6,943 cells (run G 10,023 there), not routed | `make check-cell-mix`, [ninth pass](runs/msc_ninth_pass.rst) |
+| Hold buffers | under 10% of cell area | routed top run M 8.07% (7,728 cells, `make check-cell-mix`, seventeenth pass); routed top run K 8.16% (7,861 cells, `make check-cell-mix`, fifteenth pass); routed top run J 7.81% (7,544 cells), bank 3.98%, scheduler 4.32% (`make check-cell-mix`, thirteenth pass); routed top run I 8.99% (9,247 cells, `make check-cell-mix`, twelfth pass); routed: bank 8.14% (ninth pass), scheduler 4.45% (seventh pass's route), top 14.51% (12,454 cells in run F, **missed**); run G 14.15% (12,309 cells, `make check-cell-mix`, eleventh pass, **missed**); runs H2 and H3 after the tree stage 6,091 and 6,943 cells (run G 10,023 there), not routed | `make check-cell-mix`, [ninth pass](runs/msc_ninth_pass.rst) |
 | Utilization bank / scheduler | 54% / 52% | routed: bank 53.9% (ninth pass), scheduler 52.6% (seventh pass's route) | `make check-floorplan-targets`, [ninth pass](runs/msc_ninth_pass.rst) |
 | Plain channels between partitions | at most 12 um | 11.8 um between the bank columns; the die's margins beside the outer banks (73.6 and 24.5 um) and south of the lower banks (85.4 um) are plain and wider (**missed**; routed top run F, ninth pass) | `make check-floorplan-targets`, [ninth pass](runs/msc_ninth_pass.rst) |
-| SLVT share | at most 28% of cells | routed: bank 8.57%, top 8.91% (ninth pass), scheduler 6.30% (seventh pass's route) | `make check-cell-mix`, [ninth pass](runs/msc_ninth_pass.rst) |
-| Scan | every chain flushes | routed top run K with the fourteenth pass's bank and scheduler (fifteenth pass): bank 4 chains of 1,506 to 1,507, scheduler 4 of 2,588 to 2,589, top 8 of 4,339 to 6,997 flops, scan input cones pass; routed top run J with this pass's bank and scheduler (thirteenth pass): bank 4 chains of 1,506, scheduler 4 of 2,587 to 2,588, top 8 of 4,339 to 6,989 flops, scan input cones pass; routed levels (eleventh pass, on the ninth pass's bank, the seventh pass's scheduler and top run G; tenth pass on run F): bank 4 chains of 1,505, scheduler 4 of 2,587 to 2,588, top 8 chains through the partitions in the RTL's order, then the top's flops, 4,337 to 6,987 flops, chain 7 ending on the 64 `hclk` flops behind a lock-up latch; scan input cones pass | `make check-scan-shift`, [tenth pass](runs/msc_tenth_pass.rst) |
-| Static IR drop | 3% (2% top, 1% partition) | top run K: 6.54% VDD, 3.57% VSS under sign-off's one node for each partition (`tool:` row tried again, fifteenth pass); 1.75% VDD, 1.35% VSS with the partitions' current spread (`make check-ir-spread`, passes); top run J: 6.54% VDD, 3.57% VSS, one node for each partition (`tool:` row, thirteenth pass); top run I: 6.54% VDD, 3.57% VSS under the one-node model again with signoff 1.6d (`tool:` row, twelfth pass); top run G: 5.85% VDD, 4.92% VSS in its whole run under sign-off's one node for each partition (pending `tool:` row); 1.33% VDD, 1.70% VSS with each partition's current spread over its supply vias (`make check-ir-spread`, eleventh pass), which stands in; bank passes (whole run, ninth pass); scheduler 0.71% VDD, 0.68% VSS (seventh pass) | [eleventh pass](runs/msc_eleventh_pass.rst), [ninth pass](runs/msc_ninth_pass.rst) |
-| Spine cuts of the plan | routable | run K (fourteenth and fifteenth passes): global route 62 overflow, 41 markers after six rounds on seven nets at the upper banks' inner edges; whole run 41 routing rule violations, 2 shorts in lvs (**missed**); run J (thirteenth pass): global route 456 overflow, 115 markers after six rounds, none across the scheduler, 102 at the lower channel's mouth; whole run 140 rule violations and 29 shorts in routing, 1 in lvs (**missed**); run J2: 80 overflow at its first global route; run I (twelfth pass): global route 1,159 overflow, six rounds of detailed route left 675 markers, 456 on two nets across the scheduler and 187 at the lower channel's mouth (**missed**); run G (tenth pass): global route 5,992 overflow, detailed route of three rounds left 10,889 markers, most in the spine around the memory hub (x 250 to 350 um, y 150 to 300 um), 525 shorts in its whole run (**missed**); run H3 with a 104 um spine (eleventh pass): first global route 4,576 overflow, nearly none in the spine, most at the scheduler's north edge (**missed**) | [tenth pass](runs/msc_tenth_pass.rst), [eleventh pass](runs/msc_eleventh_pass.rst) |
+| SLVT share | at most 28% of cells | routed top run M 8.67%, bank 8.36%, scheduler 6.48% (`make check-cell-mix`, seventeenth pass); routed: bank 8.57%, top 8.91% (ninth pass), scheduler 6.30% (seventh pass's route) | `make check-cell-mix`, [ninth pass](runs/msc_ninth_pass.rst) |
+| Scan | every chain flushes | routed top run M with this pass's bank and scheduler (seventeenth pass): all 8 chains flush (4,340 to 6,995 flops), bank 4 chains of 1,506 to 1,507, scheduler 4 of 2,588 to 2,589, scan input cones pass; routed top run K with the fourteenth pass's bank and scheduler (fifteenth pass): bank 4 chains of 1,506 to 1,507, scheduler 4 of 2,588 to 2,589, top 8 of 4,339 to 6,997 flops, scan input cones pass; routed top run J with this pass's bank and scheduler (thirteenth pass): bank 4 chains of 1,506, scheduler 4 of 2,587 to 2,588, top 8 of 4,339 to 6,989 flops, scan input cones pass; routed levels (eleventh pass, on the ninth pass's bank, the seventh pass's scheduler and top run G; tenth pass on run F): bank 4 chains of 1,505, scheduler 4 of 2,587 to 2,588, top 8 chains through the partitions in the RTL's order, then the top's flops, 4,337 to 6,987 flops, chain 7 ending on the 64 `hclk` flops behind a lock-up latch; scan input cones pass | `make check-scan-shift`, [tenth pass](runs/msc_tenth_pass.rst) |
+| Static IR drop | 3% (2% top, 1% partition) | top run M: 6.54% VDD, 3.57% VSS under sign-off's one node for each partition (`tool:` row); 1.57% VDD, 1.15% VSS with the partitions' current spread (`make check-ir-spread`, passes, seventeenth pass); top run K: 6.54% VDD, 3.57% VSS under sign-off's one node for each partition (`tool:` row tried again, fifteenth pass); 1.75% VDD, 1.35% VSS with the partitions' current spread (`make check-ir-spread`, passes); top run J: 6.54% VDD, 3.57% VSS, one node for each partition (`tool:` row, thirteenth pass); top run I: 6.54% VDD, 3.57% VSS under the one-node model again with signoff 1.6d (`tool:` row, twelfth pass); top run G: 5.85% VDD, 4.92% VSS in its whole run under sign-off's one node for each partition (pending `tool:` row); 1.33% VDD, 1.70% VSS with each partition's current spread over its supply vias (`make check-ir-spread`, eleventh pass), which stands in; bank passes (whole run, ninth pass); scheduler 0.71% VDD, 0.68% VSS (seventh pass) | [eleventh pass](runs/msc_eleventh_pass.rst), [ninth pass](runs/msc_ninth_pass.rst) |
+| Spine cuts of the plan | routable | run M (seventeenth pass): global route 45 overflow, 31 markers after six rounds, 28 of them at the lower banks' inner edges; whole run 31 routing rule violations, 6 shorts in routing and 2 in lvs (**missed**); run K (fourteenth and fifteenth passes): global route 62 overflow, 41 markers after six rounds on seven nets at the upper banks' inner edges; whole run 41 routing rule violations, 2 shorts in lvs (**missed**); run J (thirteenth pass): global route 456 overflow, 115 markers after six rounds, none across the scheduler, 102 at the lower channel's mouth; whole run 140 rule violations and 29 shorts in routing, 1 in lvs (**missed**); run J2: 80 overflow at its first global route; run I (twelfth pass): global route 1,159 overflow, six rounds of detailed route left 675 markers, 456 on two nets across the scheduler and 187 at the lower channel's mouth (**missed**); run G (tenth pass): global route 5,992 overflow, detailed route of three rounds left 10,889 markers, most in the spine around the memory hub (x 250 to 350 um, y 150 to 300 um), 525 shorts in its whole run (**missed**); run H3 with a 104 um spine (eleventh pass): first global route 4,576 overflow, nearly none in the spine, most at the scheduler's north edge (**missed**) | [tenth pass](runs/msc_tenth_pass.rst), [eleventh pass](runs/msc_eleventh_pass.rst) |
 
 Found in the third to seventeenth passes and not yet fixed:
 
