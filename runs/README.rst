@@ -541,3 +541,21 @@ overflowed tiles where no global route was run.
      - 90
      - n.a.
      - 7,989 hold cells (8.24%) after the global route; shift-mode crossings between the clocks +24.9 / -10.4 ps at SS, -52.5 ps at ``scan_out[7]`` at FF (placement parasitics); setup misses only at the three reset-gated controller outputs
+   * - `bank and scheduler, seventeenth pass <msc_seventeenth_pass.rst>`_
+     - ``msc_bank`` and ``msc_sched`` from synthesis on a new machine, 5 threads each
+     - routed; whole runs
+     - bank -280.5, scheduler -57.9 (before its ECO stage)
+     - see record
+     - bank -8.7, scheduler -10.3 (FF)
+     - n.a.
+     - bank 2, scheduler 0
+     - the bank repeats the fourteenth pass's build; gate simulation passes with the mended idle check
+   * - `top M <msc_seventeenth_pass.rst>`_
+     - ``msc_slice`` from synthesis, 09e0a54 (both slave mends, the register file's settling after a core reset, hold repair across the clocks), delivered views, 12 threads
+     - routed, whole sign-off run
+     - +30.8
+     - 0
+     - -3.2 (FF, 3 endpoints)
+     - 45
+     - 31
+     - 7,728 hold cells (8.07%); shift-mode hold between the clocks met; setup met at the three reset-gated controller outputs

@@ -128,7 +128,9 @@ routing and lvs, mutants 24 of 30, and 21 checks pass. gatesim failed on the ben
 
 The scheduler's whole run on its routed database before the ECO stage (``signoff run signoff/msc_sched.toml -j 2 -D
 results=build/msc_sched/results/asap7/msc_sched/base --out build/signoff/msc_sched_s19``) reads SIGNOFF OPEN, 24
-checks pass, with slack, clocks, electrical and record open on their pending rows. The bank's gate simulation, run
+checks pass, with slack (setup -57.9 ps at SS, 184 endpoints, ``mc_rsp_data`` into the fill buffer; hold -10.3 ps
+at FF, one endpoint), clocks (25 clock pins over their slew limit at TT, worst 133.2 ps), electrical (210 slew pins
+at SS) and record open on their pending rows, as in the fourteenth pass. The bank's gate simulation, run
 again with the mended idle check (``--only gatesim``), passes 22 of 22. The scheduler's ECO stage was not run.
 
 Top run M
