@@ -191,7 +191,7 @@ sched_views=build/views_base/msc_sched --out build/signoff/msc_slice`` (sign-off
 Check        Top run M (run K's whole run, fifteenth pass, in brackets)
 ===========  ======================================================================================================
 pass         lock, size, placement, structure, design, crossings, equiv, grid, bench, parasitics, corners, rtl,
-             coverage, macros, gatesim, power, mutants, exceptions, constrained, sdc
+             coverage, gatesim, power, mutants, exceptions, constrained, sdc, goals
 slack        setup met at every corner and mode: +30.8 ps at SS (``u_mem_hub/fill_return_q[2]`` into
              ``bank_fill_data[322]``), the three reset-gated controller outputs among the passing paths [+25.7 ps];
              hold +15.2 ps at SS, +9.5 ps at TT and -3.2 ps at FF in both modes (3 of 26,794 endpoints,
@@ -204,7 +204,14 @@ routing      31 rule violations (27 shorts, 3 metal spacings, one end-of-line sp
 lvs          2 shorts (VDD, VSS, ``bank_fill_data[502]`` and ``sched_fill_data[284]`` joined; ``net48371`` to the
              inside of u_bank2) [2]
 ir           6.54% VDD, 3.57% VSS under the one-node model (``tool:`` row)
-macros       passes, so its pending row (the thirteenth pass's tree-stage abstracts) is removed
+macros       failed only because nothing fails under its pending row (the thirteenth pass's tree-stage
+             abstracts), which is removed
+drc          2 markers of M5.S.2 at (156.20, 0.23) um, at the router's markers on ``ahb_haddr[2]`` and
+             ``ahb_haddr[10]`` by the south edge; the other rules pass (new pending row)
+levels       open: the bank's whole run ends FAIL (gate simulation, before the mended idle check) and the
+             scheduler's OPEN
+verdict      SIGNOFF FAIL, 20 checks pass; failed macros and drc; open routing, ir, lvs, slack, clocks,
+             electrical, levels, record
 ===========  ======================================================================================================
 
 The exceptions check notes that the multicycle path from ``hresetn`` to the slave's falling-edge sampler is not
