@@ -15,7 +15,7 @@ review of the plan in [doc/design_review.rst](doc/design_review.rst), and the re
 
 ## Status
 
-The design is **not signed off**. The seventeenth pass ([runs/msc_seventeenth_pass.rst](runs/msc_seventeenth_pass.rst)) mended the register handshake across a core reset of the least low time (3967c2c): a write that `rst_n` met just before or after its address phase could be performed after the reset although answered ERROR, and a fabric reset just after a core reset could repeat the last access. The register file now follows the request flag for 24 `clk` cycles after its reset and tells the slave when it takes requests again and while the flag may be cleared; two `core_reset` bench steps fail on the RTL before the mend and pass after it. The bench's idle check in a fabric reset now follows the interface at power-up (a2d2002), and the top's hold repair now times the crossings between the clocks that the shift mode checks (09e0a54). On a new machine with an empty build folder it built the bank (repeats the fourteenth pass: 2 shorts, setup -280.5 ps) and the scheduler (routed clean) again and started top run M from synthesis with the files of 09e0a54, which carries both the sixteenth pass's fabric-reset mend and this pass's. Run M was routed (31 markers after six rounds, 46 min on 12 threads) and had its whole sign-off run with this pass's sign-off files (`build/signoff/msc_slice`): setup is met at every corner and mode (+30.8 ps at SS), the three reset-gated controller outputs among them; every path between `hclk` and `clk` now meets hold in the shift mode (run K -362.1 ps); hold misses by 3.2 ps at FF (3 endpoints, a register-file scan input); 89 slew pins, one clock pin at 70.1 ps, 31 routing rule violations with 6 shorts in routing and 2 in lvs, and ir on its `tool:` row are open; the macros check fails only on its pending row, now removed. It ends SIGNOFF FAIL with 20 checks passed: macros failed only on its pending row, now removed, and drc on 2 M5 spacing markers at the south edge where the router left markers on `ahb_haddr[2]` and `ahb_haddr[10]` (new pending row); levels (partitions not PASS) and record are open. Own checks on run M: hold cells 8.07%, all 8 chains flush, static drop 1.57% (VDD) and 1.15% (VSS) with the partitions' current spread, all passing. Both mends are thus laid out and have had a whole sign-off run, which does not pass; its open items are on pending rows. Top figures that name run M come from the files of 09e0a54, and older figures name the run that made them. The sixteenth pass ([runs/msc_sixteenth_pass.rst](runs/msc_sixteenth_pass.rst)) mended the AHB slave's handling of the fabric reset (caac637): a write cut by `hresetn` was performed with the data that `ahb_hwdata` carried during the reset, and the state and bus outputs each took `hresetn` as a reset of their own. The slave now samples `hresetn` once a cycle on the falling edge of `hclk` and every flop of it follows that sample; the bench's `fabric_reset` test cuts writes with other data on the bus and fails on the slave before the mend. The flow now pads the `hclk` tree to the core registers' target, for the shift mode's hold between the clocks (-362.1 ps in run K; about +25 ps at SS and -58 ps at FF at run L's tree stage, placement parasitics). Top run L, with both changes, reached its detailed route and was stopped in its second round by the end of the pass; run M of the seventeenth pass replaces it. The fifteenth pass ([runs/msc_fifteenth_pass.rst](runs/msc_fifteenth_pass.rst)) routed top run K (the fourteenth pass's mended RTL, constraints and legalizer bound; 41 markers left after six rounds) and ran its final stage and whole sign-off run on the delivered partition views: SIGNOFF FAIL only on the drc check's pending row, whose items now pass (removed), so 21 checks pass and every other check is open on a pending row. Setup is met at every corner and mode (+25.7 ps at SS), the three reset-gated controller outputs among them; hold misses in the functional mode by up to 35.4 ps at FF (the scheduler's fill data into the memory hub), and the shift mode's hold check between `hclk` and `clk`, run on a routed top for the first time, misses by 362.1 ps at SS (64 endpoints) and at `scan_out[7]` by 332.0 ps, because the `hclk` tree is about 470 ps shorter than the top's `clk` taps and the flow repairs hold on the functional constraints alone. That miss is listed, not mended. The scheduler's ECO stage was started again and stopped for memory in its detailed route, so its views by `make` are still not written. The bank's worst setup path (-280.5 ps) was traced to 84 um of wire between the response queue's select and its output registers, driven by one BUFx3. The fourteenth pass ([runs/msc_fourteenth_pass.rst](runs/msc_fourteenth_pass.rst))
+The design is **not signed off**. The seventeenth pass ([runs/msc_seventeenth_pass.rst](runs/msc_seventeenth_pass.rst)) mended the register handshake across a core reset of the least low time (3967c2c): a write that `rst_n` met just before or after its address phase could be performed after the reset although answered ERROR, and a fabric reset just after a core reset could repeat the last access. The register file now follows the request flag for 24 `clk` cycles after its reset and tells the slave when it takes requests again and while the flag may be cleared; two `core_reset` bench steps fail on the RTL before the mend and pass after it. The bench's idle check in a fabric reset now follows the interface at power-up (a2d2002), and the top's hold repair now times the crossings between the clocks that the shift mode checks (09e0a54). On a new machine with an empty build folder it built the bank (repeats the fourteenth pass: 2 shorts, setup -280.5 ps) and the scheduler (routed clean) again and started top run M from synthesis with the files of 09e0a54, which carries both the sixteenth pass's fabric-reset mend and this pass's. Run M was routed (31 markers after six rounds, 46 min on 12 threads) and had its whole sign-off run with this pass's sign-off files (`build/signoff/msc_slice`): setup is met at every corner and mode (+30.8 ps at SS), the three reset-gated controller outputs among them; every path between `hclk` and `clk` now meets hold in the shift mode (run K -362.1 ps); hold misses by 3.2 ps at FF (3 endpoints, a register-file scan input); 89 slew pins, one clock pin at 70.1 ps, 31 routing rule violations with 6 shorts in routing and 2 in lvs, and ir on its `tool:` row are open. It ends SIGNOFF FAIL with 20 checks passed: macros failed only on its pending row, now removed, and drc on 2 M5 spacing markers at the south edge where the router left markers on `ahb_haddr[2]` and `ahb_haddr[10]` (new pending row); levels (partitions not PASS) and record are open. Own checks on run M: hold cells 8.07%, all 8 chains flush, static drop 1.57% (VDD) and 1.15% (VSS) with the partitions' current spread, all passing. Both mends are thus laid out and have had a whole sign-off run, which does not pass; its open items are on pending rows. Top figures that name run M come from the files of 09e0a54, and older figures name the run that made them. The sixteenth pass ([runs/msc_sixteenth_pass.rst](runs/msc_sixteenth_pass.rst)) mended the AHB slave's handling of the fabric reset (caac637): a write cut by `hresetn` was performed with the data that `ahb_hwdata` carried during the reset, and the state and bus outputs each took `hresetn` as a reset of their own. The slave now samples `hresetn` once a cycle on the falling edge of `hclk` and every flop of it follows that sample; the bench's `fabric_reset` test cuts writes with other data on the bus and fails on the slave before the mend. The flow now pads the `hclk` tree to the core registers' target, for the shift mode's hold between the clocks (-362.1 ps in run K; about +25 ps at SS and -58 ps at FF at run L's tree stage, placement parasitics). Top run L, with both changes, reached its detailed route and was stopped in its second round by the end of the pass; run M of the seventeenth pass replaces it. The fifteenth pass ([runs/msc_fifteenth_pass.rst](runs/msc_fifteenth_pass.rst)) routed top run K (the fourteenth pass's mended RTL, constraints and legalizer bound; 41 markers left after six rounds) and ran its final stage and whole sign-off run on the delivered partition views: SIGNOFF FAIL only on the drc check's pending row, whose items now pass (removed), so 21 checks pass and every other check is open on a pending row. Setup is met at every corner and mode (+25.7 ps at SS), the three reset-gated controller outputs among them; hold misses in the functional mode by up to 35.4 ps at FF (the scheduler's fill data into the memory hub), and the shift mode's hold check between `hclk` and `clk`, run on a routed top for the first time, misses by 362.1 ps at SS (64 endpoints) and at `scan_out[7]` by 332.0 ps, because the `hclk` tree is about 470 ps shorter than the top's `clk` taps and the flow repairs hold on the functional constraints alone. That miss is listed, not mended. The scheduler's ECO stage was started again and stopped for memory in its detailed route, so its views by `make` are still not written. The bank's worst setup path (-280.5 ps) was traced to 84 um of wire between the response queue's select and its output registers, driven by one BUFx3. The fourteenth pass ([runs/msc_fourteenth_pass.rst](runs/msc_fourteenth_pass.rst))
 mended three RTL bugs (a request-credit count that wrapped at 64, fill requests held without bound behind writebacks of
 their bank, and the register handshake across a fabric reset), each with a bench test that fails on the RTL before the
 mend; kept the hold check between `clk` and `hclk` in the shift mode; and gave the top's legalizer its 108 um bound in
